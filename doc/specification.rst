@@ -1,0 +1,429 @@
+.. ============================================================================
+.. specification.rst: Bedstraw-PDE datasheet and functional specification
+.. ============================================================================
+
+=======================================
+Bedstraw-PDE Polarimetric Decomposition
+=======================================
+
+1. Function
+===========
+
+Bedstraw-PDE is a model-based polarimetric decomposition engine for IHP SG13G2.
+It accepts Pauli scattering vectors from the calibration stage, forms each
+pixel's 3x3 coherency matrix, averages it over a 5x5 window, removes the
+orientation angle and computes four scattering powers per pixel with the
+four-component model with rotation (Yamaguchi, Sato, Boerner et al.,
+"Four-Component Scattering Power Decomposition With Rotation of Coherency
+Matrix", IEEE TGRS 49(6), 2011). Results leave on a valid/ready link in the
+formatter's clock domain.
+
+The block is one flat level, ``bedstraw_pde``. The core clock ``clk_core`` runs
+at 142 MHz and the engine accepts one word every ``CYCLES_PER_PIXEL`` core
+cycles (a top-level parameter, 4 to 6, default 4), which is 35.5 Mpixel/s at 4.
+The pipeline never stalls once a word is accepted, so its latency is fixed.
+The bit-exact reference model in ``model/`` defines every result bit.
+
+2. Ports
+========
+
+The ports are listed in the following table. North and south edges carry no
+pins.
+
+============  ===  =====  ================  ====  ===========================================
+Port          Dir  Width  Clock             Edge  Description
+============  ===  =====  ================  ====  ===========================================
+clk_core      in   1      \-                west  Core clock, 142 MHz
+rst_core_n    in   1      asynchronous      west  Core-domain reset, active low
+rst_fmt_n     in   1      asynchronous      west  Formatter-domain reset, active low
+in_valid      in   1      clk_core          west  Input word valid
+in_ready      out  1      clk_core          west  Input word accepted when high with in_valid
+in_data       in   72     clk_core          west  Pixel or configuration word
+test_mode     in   1      static            west  Reset synchronizers bypassed when high
+scan_en       in   1      static in a mode  west  Scan shift enable
+scan_in       in   8      clk_core, clk_fmt west  Scan chain inputs (chain 7 is clk_fmt)
+scan_out      out  8      clk_core, clk_fmt west  Scan chain outputs (chain 7 is clk_fmt)
+clk_fmt       in   1      \-                east  Formatter clock, 100 MHz, asynchronous
+out_valid     out  1      clk_fmt           east  Result valid
+out_ready     in   1      clk_fmt           east  Result taken when high with out_valid
+out_data      out  68     clk_fmt           east  Four 16-bit powers and a 4-bit branch code
+============  ===  =====  ================  ====  ===========================================
+
+Both links follow the usual valid/ready rule: a word is transferred on a rising
+edge of its clock at which valid and ready are both high. The source may raise
+``in_valid`` at any time and must hold ``in_data`` until the transfer.
+``out_valid`` and ``out_data`` are held until the transfer.
+
+3. Word formats
+===============
+
+3.1 Pixel word
+--------------
+
+A pixel word carries the Pauli vector k = (k1, k2, k3) as 12-bit two's
+complement in-phase (I) and quadrature (Q) samples.
+
+=========  =======  ===========
+Bits       Field    Description
+=========  =======  ===========
+11:0       k1_i     k1, in-phase
+23:12      k1_q     k1, quadrature
+35:24      k2_i     k2, in-phase
+47:36      k2_q     k2, quadrature
+59:48      k3_i     k3, in-phase
+71:60      k3_q     k3, quadrature
+=========  =======  ===========
+
+The calibration stage saturates samples to +-2047. A word whose ``k1_i`` is
+0x800 (-2048) is a configuration word. In a pixel word the value -2048 in any
+other field is taken as -2047.
+
+3.2 Configuration word
+----------------------
+
+A configuration word writes one register.
+
+=========  =======  ===========================================
+Bits       Field    Description
+=========  =======  ===========================================
+11:0       marker   0x800
+19:12      address  Register address
+35:20      data     Register data
+71:36      \-       Ignored
+=========  =======  ===========================================
+
+3.3 Result word
+---------------
+
+Each result is one word on ``out_data``.
+
+=========  =======  ===========================================
+Bits       Field    Description
+=========  =======  ===========================================
+15:0       ps       Surface scattering power
+31:16      pd       Double-bounce scattering power
+47:32      pv       Volume scattering power
+63:48      pc       Helix scattering power
+67:64      branch   Branch code (section 6.7)
+=========  =======  ===========================================
+
+Powers are unsigned and in the scaled units of section 6.
+
+4. Configuration registers
+==========================
+
+The registers are listed in the following table. A write to any other address
+is accepted, drained as in section 8.3 and has no effect.
+
+=======  ============  ===========  =======  =================================================
+Address  Name          Data bits    Reset    Function
+=======  ============  ===========  =======  =================================================
+0x00     TILE_WIDTH    8:0          256      Pixels per row. Values below 5 are taken as 5 and
+                                             values above 256 as 256. Every write starts a new
+                                             tile.
+0x01     VOL_THRESH    7:0, 15:8    40, 101  Volume-model thresholds THR_LOW (7:0) and
+                                             THR_HIGH (15:8), unsigned, in units of 1/64
+0x02     OUT_SCALE     7:0          32       Output scale, unsigned, in units of 1/32
+0x03     BRANCH_SHIFT  2:0          \-       Reserved for the surface/double-bounce rule of a
+                                             later revision. No register is present and a write
+                                             has no effect.
+=======  ============  ===========  =======  =================================================
+
+The reset values apply after a core reset (section 10).
+
+5. Tiles, windows and the line buffer
+=====================================
+
+5.1 Tile position
+-----------------
+
+Pixels arrive in row order. The pixel position (r, c) counts rows r from the
+start of the tile and columns c from 0 to TILE_WIDTH - 1. Configuration words
+do not advance the position. A write of TILE_WIDTH, and a core reset, set the
+next pixel's position to (0, 0).
+
+5.2 Edge rule
+-------------
+
+The pixel at (r, c) completes the window centred on (r - 2, c - 2) when r >= 4
+and c >= 4, and then gives exactly one result. Every other pixel only fills the
+line buffer. A tile of width W and height H therefore gives (W - 4)(H - 4)
+results, in arrival order of their completing pixels.
+
+5.3 Window sums
+---------------
+
+For each of the nine elements e of section 6.1, the window sum at (r, c) is
+
+    wsum(r, c) = sum over i = 0..4 and j = 0..4 of e(r - i, c - j)
+
+as a 21-bit two's complement value. It is formed from a column sum of the
+current element and the four stored ones, and the sum of the last five column
+sums of the row.
+
+5.4 Line buffer
+---------------
+
+Nine 256x64 single-port SRAMs (one per element) hold the four previous rows of
+each element at 16 bits, addressed by column. The word at column c holds rows
+r-1 (bits 15:0), r-2 (31:16), r-3 (47:32) and r-4 (63:48). For every pixel the
+slice reads the word in slot cycle 0 and writes it back shifted by one row, with
+the current element in bits 15:0, in slot cycle 2. The same address is accessed
+again one row later, at least 5 pixels (20 cycles) on, so no read-after-write
+hazard exists. At r < 4 the stored words may belong to an earlier tile or be
+undefined after power-up, and no result depends on them.
+
+6. Arithmetic
+=============
+
+All arithmetic is on integers. ``>>`` is an arithmetic shift right (floor
+division by a power of two) and ``|x|`` is the absolute value.
+
+6.1 Coherency elements
+----------------------
+
+With k1 = i1 + j q1, k2 = i2 + j q2 and k3 = i3 + j q3, the nine raw elements
+of T = k k^H are
+
+===========  ===========================
+Element      Raw value
+===========  ===========================
+t11          i1*i1 + q1*q1
+t22          i2*i2 + q2*q2
+t33          i3*i3 + q3*q3
+t12_re       i1*i2 + q1*q2
+t12_im       q1*i2 - i1*q2
+t13_re       i1*i3 + q1*q3
+t13_im       q1*i3 - i1*q3
+t23_re       i2*i3 + q2*q3
+t23_im       q2*i3 - i2*q3
+===========  ===========================
+
+Each raw value v lies within +-8,380,418 and is scaled to a 16-bit element by
+e = (v + 128) >> 8, which lies within +-32,736, so no input can overflow it.
+
+6.2 Transport rounding
+----------------------
+
+The 21-bit window sums (section 5.3) are rounded to 16 bits before the
+deorientation unit by m = (wsum + 16) >> 5, which lies within +-25,575. A shift
+of 5 keeps the later quotient below saturation on bright windows (design review
+item R1). The nine values m are the unit's inputs t11 ... t23_im below.
+
+6.3 Deorientation
+-----------------
+
+With x = t22 - t33 and y = 2 t23_re, the orientation angle is
+theta = atan2(y, x) / 4 (theta = 0 when x = y = 0). With c = cos 2theta and
+s = sin 2theta the rotated elements are
+
+    t22r    = c^2 t22 + 2 c s t23_re + s^2 t33
+    t33r    = s^2 t22 - 2 c s t23_re + c^2 t33
+    t12r_re = c t12_re + s t13_re
+    t12r_im = c t12_im + s t13_im
+
+t11 and t23_im are unchanged. The unit computes these with fixed-point
+polynomials (section 7) and gives 18-bit two's complement results.
+
+6.4 Helix and volume powers
+---------------------------
+
+    a   = |t23_im|,            pc = 2 a
+    hh2 = t11 + t22r + 2 t12r_re
+    vv2 = t11 + t22r - 2 t12r_re
+
+The volume model vm is 1 when 64 vv2 < THR_LOW hh2, else 3 when
+64 vv2 > THR_HIGH hh2, else 2. With base = t33r - a,
+
+    pv = 4 base                (vm = 2)
+    pv = (15 base) >> 2        (vm = 1 or 3)
+    pvc = pv when pv > 0, else 0
+
+6.5 Surface, double bounce and correlation
+------------------------------------------
+
+    s   = t11 - (pvc >> 1)
+    d   = t22r - a - (pvc >> 2)                  (vm = 2)
+    d   = t22r - a - ((pvc * 15292) >> 16)       (vm = 1 or 3)
+    cre = t12r_re - ((pvc * 10923) >> 16)        (vm = 1)
+    cre = t12r_re                                (vm = 2)
+    cre = t12r_re + ((pvc * 10923) >> 16)        (vm = 3)
+    cim = t12r_im
+    tp  = t11 + t22r + t33r
+    c0  = t11 - t22r - t33r + pc
+    n   = cre*cre + cim*cim
+
+The constants 15292 and 10923 are 7/30 and 1/6 in units of 2^-16. The surface
+branch is taken when c0 > 0, the double-bounce branch otherwise. c0 and tp are
+registered together and the branch is decided alone in the next pipeline stage
+(design review item R7).
+
+6.6 Division
+------------
+
+The divisor is s in the surface branch and d in the double-bounce branch. The
+quotient q and the flag f are
+
+===========================  ===========  ====
+Case                         q            f
+===========================  ===========  ====
+divisor <= 0                 0            1
+n >= divisor * 65536         65535        1
+otherwise                    n / divisor  0
+===========================  ===========  ====
+
+where n / divisor is rounded down. Then
+
+    surface branch:        ps = s + q,   pdb = d - q
+    double-bounce branch:  pdb = d + q,  ps = s - q
+
+6.7 Clamping, scaling and branch code
+-------------------------------------
+
+Each of ps, pdb, pvc and pc is clamped to zero when negative and scaled as
+P = min((p * OUT_SCALE) >> 5, 65535). The 4-bit branch code holds vm in bits
+1:0, 1 in bit 2 for the surface branch, and f in bit 3.
+
+7. Polynomials and error targets
+================================
+
+To be completed from the polynomial design scripts.
+
+8. Flow control and latency
+===========================
+
+8.1 Slots
+---------
+
+Every word, pixel or configuration, occupies one slot of ``CYCLES_PER_PIXEL``
+core cycles. At most one word is accepted per slot, so two transfers are at
+least ``CYCLES_PER_PIXEL`` cycles apart. ``in_ready`` leaves a register and is
+high only in a cycle in which a word can be accepted and processed without
+waiting.
+
+8.2 Credits
+-----------
+
+The input port holds one credit for each free entry of the 20-entry result
+FIFO. Credits start at 20 when the result path leaves reset. A pixel that
+completes a window is accepted only while a credit is held and takes one. A
+credit returns when the formatter side reads an entry and the read pointer has
+been synchronized into the core domain. Words that complete no window need no
+credit.
+
+8.3 Configuration drain
+-----------------------
+
+A configuration word is applied only after every result of the words accepted
+before it has been written into the FIFO. ``in_ready`` stays low from its
+acceptance until the write has taken effect, so every result uses the
+configuration in force when its completing word was accepted. This holds for
+every address, the reserved one included. A TILE_WIDTH write also resets the
+position.
+
+8.4 Latency
+-----------
+
+The latency L is the number of core cycles from the rising edge that accepts a
+completing pixel to the rising edge that writes its result into the FIFO. It is
+fixed, and the limit is 56 cycles. The budget by unit is
+
+==========================  ======
+Unit                        Cycles
+==========================  ======
+Input port                  2
+Coherency former            4
+Line-buffer slice           5
+Transport                   2
+Deorientation               22
+Solver, branch stage        10
+Divider                     7
+Result FIFO write           1
+Total                       53
+==========================  ======
+
+8.5 Credit loop
+---------------
+
+A credit taken at cycle 0 returns after the latency (at most 56 cycles), the
+write-pointer synchronization (up to 3 clk_fmt cycles, 4.3 core cycles), the
+read (1.4), the read-pointer synchronization and count (4) and the registered
+``in_ready`` (1), at most about 67 cycles. At one result per 4 cycles this
+needs 17 credits, so 20 sustain the full rate with ``out_ready`` high at any
+latency within the limit (design review item R2).
+
+9. Clocks
+=========
+
+The two clocks are asynchronous to each other, and no clock is generated or
+divided inside the block.
+
+=========  =================  ============  ===================  ================
+Clock      Functional period  Shift period  Setup uncertainty    Hold uncertainty
+=========  =================  ============  ===================  ================
+clk_core   7.04 ns            40 ns         0.212 ns, 1.2 shift  0.05 ns
+clk_fmt    10.0 ns            40 ns         0.300 ns, 1.2 shift  0.05 ns
+=========  =================  ============  ===================  ================
+
+The only crossings are the result FIFO's Gray pointers, its storage read in the
+clk_fmt domain, and the resets.
+
+10. Resets
+==========
+
+10.1 Structure
+--------------
+
+Each reset is asserted asynchronously and released through a two-flop reset
+synchronizer. Three synchronized resets are made.
+
+=============  ========  =========================  =======================================
+Reset          Clock     Source                     Clears
+=============  ========  =========================  =======================================
+core           clk_core  rst_core_n                 Tile position, registers, input port,
+                                                    coherency former, slices' valid bits
+result path    clk_core  rst_core_n and rst_fmt_n   Valid bits from the transport to the FIFO
+                                                    write side, credits, in_ready
+formatter      clk_fmt   rst_core_n and rst_fmt_n   FIFO read side, out_valid
+=============  ========  =========================  =======================================
+
+Data registers and the SRAM contents are not reset.
+
+10.2 Effects
+------------
+
+A core reset, alone or together with a formatter reset, discards every word in
+the pipeline, every result in the FIFO and the tile state. Registers return to
+their reset values and the next pixel has position (0, 0), so the next tile
+normally starts with a TILE_WIDTH write.
+
+A formatter reset alone flushes the result path. ``in_ready`` is low while it
+lasts, the results in flight from the transport onward and those in the FIFO are
+lost, and the credits are reloaded to 20 on release. The tile position,
+registers and line buffer are kept, and words that were already past the input
+port complete their line-buffer writes. Traffic resumes with the next word, so
+the results lost are exactly those of the completing words accepted before the
+reset that the formatter had not yet read.
+
+While either side is in reset, ``in_ready`` and ``out_valid`` are low.
+
+10.3 Minimum length
+-------------------
+
+Each reset must be held low for at least 16 clk_fmt cycles (160 ns) with both
+clocks running. This covers both synchronizer chains and the 11 cycles
+(77.5 ns) in which a word accepted before the reset leaves the input port,
+coherency former and slices.
+
+11. Modes
+=========
+
+Two modes are signed off. ``func`` holds test_mode and scan_en at 0. ``shift``
+holds both at 1, runs both clocks at 25 MHz and bypasses every reset
+synchronizer, so that the reset pins act directly. Clock gates are forced on
+by scan_en. The eight scan chains are described in section 12.
+
+12. Physical design
+===================
+
+To be completed from the floorplan scripts.
