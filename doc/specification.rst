@@ -30,24 +30,24 @@ The bit-exact reference model in ``model/`` defines every result bit.
 The ports are listed in the following table. North and south edges carry no
 pins.
 
-============  ===  =====  ================  ====  ===========================================
-Port          Dir  Width  Clock             Edge  Description
-============  ===  =====  ================  ====  ===========================================
-clk_core      in   1      \-                west  Core clock, 142 MHz
-rst_core_n    in   1      asynchronous      west  Core-domain reset, active low
-rst_fmt_n     in   1      asynchronous      west  Formatter-domain reset, active low
-in_valid      in   1      clk_core          west  Input word valid
-in_ready      out  1      clk_core          west  Input word accepted when high with in_valid
-in_data       in   72     clk_core          west  Pixel or configuration word
-test_mode     in   1      static            west  Reset synchronizers bypassed when high
-scan_en       in   1      static in a mode  west  Scan shift enable
-scan_in       in   8      clk_core, clk_fmt west  Scan chain inputs (chain 7 is clk_fmt)
-scan_out      out  8      clk_core, clk_fmt west  Scan chain outputs (chain 7 is clk_fmt)
-clk_fmt       in   1      \-                east  Formatter clock, 100 MHz, asynchronous
-out_valid     out  1      clk_fmt           east  Result valid
-out_ready     in   1      clk_fmt           east  Result taken when high with out_valid
-out_data      out  68     clk_fmt           east  Four 16-bit powers and a 4-bit branch code
-============  ===  =====  ================  ====  ===========================================
+============  ===  =====  =================  ====  ===========================================
+Port          Dir  Width  Clock              Edge  Description
+============  ===  =====  =================  ====  ===========================================
+clk_core      in   1      \-                 west  Core clock, 142 MHz
+rst_core_n    in   1      asynchronous       west  Core-domain reset, active low
+rst_fmt_n     in   1      asynchronous       west  Formatter-domain reset, active low
+in_valid      in   1      clk_core           west  Input word valid
+in_ready      out  1      clk_core           west  Input word accepted when high with in_valid
+in_data       in   72     clk_core           west  Pixel or configuration word
+test_mode     in   1      static             west  Reset synchronizers bypassed when high
+scan_en       in   1      static in a mode   west  Scan shift enable
+scan_in       in   8      clk_core, clk_fmt  west  Scan chain inputs (chain 7 is clk_fmt)
+scan_out      out  8      clk_core, clk_fmt  west  Scan chain outputs (chain 7 is clk_fmt)
+clk_fmt       in   1      \-                 east  Formatter clock, 100 MHz, asynchronous
+out_valid     out  1      clk_fmt            east  Result valid
+out_ready     in   1      clk_fmt            east  Result taken when high with out_valid
+out_data      out  68     clk_fmt            east  Four 16-bit powers and a 4-bit branch code
+============  ===  =====  =================  ====  ===========================================
 
 Both links follow the usual valid/ready rule: a word is transferred on a rising
 edge of its clock at which valid and ready are both high. The source may raise
@@ -153,7 +153,7 @@ results, in arrival order of their completing pixels.
 5.3 Window sums
 ---------------
 
-For each of the nine elements e of section 6.1, the window sum at (r, c) is
+For each of the nine elements e of section 6.1, the window sum at (r, c) is::
 
     wsum(r, c) = sum over i = 0..4 and j = 0..4 of e(r - i, c - j)
 
@@ -215,7 +215,7 @@ item R1). The nine values m are the unit's inputs t11 ... t23_im below.
 
 With x = t22 - t33 and y = 2 t23_re, the orientation angle is
 theta = atan2(y, x) / 4 (theta = 0 when x = y = 0). With c = cos 2theta and
-s = sin 2theta the rotated elements are
+s = sin 2theta the rotated elements are::
 
     t22r    = c^2 t22 + 2 c s t23_re + s^2 t33
     t33r    = s^2 t22 - 2 c s t23_re + c^2 t33
@@ -228,12 +228,14 @@ polynomials (section 7) and gives 18-bit two's complement results.
 6.4 Helix and volume powers
 ---------------------------
 
+The helix power and the volume model are found first::
+
     a   = |t23_im|,            pc = 2 a
     hh2 = t11 + t22r + 2 t12r_re
     vv2 = t11 + t22r - 2 t12r_re
 
 The volume model vm is 1 when 64 vv2 < THR_LOW hh2, else 3 when
-64 vv2 > THR_HIGH hh2, else 2. With base = t33r - a,
+64 vv2 > THR_HIGH hh2, else 2. With base = t33r - a, the volume power is::
 
     pv = 4 base                (vm = 2)
     pv = (15 base) >> 2        (vm = 1 or 3)
@@ -241,6 +243,8 @@ The volume model vm is 1 when 64 vv2 < THR_LOW hh2, else 3 when
 
 6.5 Surface, double bounce and correlation
 ------------------------------------------
+
+The remaining terms follow from the volume power::
 
     s   = t11 - (pvc >> 1)
     d   = t22r - a - (pvc >> 2)                  (vm = 2)
@@ -272,7 +276,7 @@ n >= divisor * 65536         65535        1
 otherwise                    n / divisor  0
 ===========================  ===========  ====
 
-where n / divisor is rounded down. Then
+where n / divisor is rounded down. Then::
 
     surface branch:        ps = s + q,   pdb = d - q
     double-bounce branch:  pdb = d + q,  ps = s - q

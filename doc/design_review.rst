@@ -1,0 +1,74 @@
+.. ============================================================================
+.. design_review.rst: faults found in the plan and their fixes
+.. ============================================================================
+
+=============
+Design Review
+=============
+
+1. Scope
+========
+
+The architecture plan was reviewed before design work, from the requirements
+and the plan alone. Each finding below was shown with a concrete failing case,
+and the plan was corrected before the RTL was written. A later change of the
+architecture gets a row of its own.
+
+2. Findings
+===========
+
+The findings, their fixes and the test or run that covers each are listed in
+the following table.
+
+====  ========  ==========================================  ====================================  ===========================================
+No.   Severity  Failing case                                Fix                                   Covered by
+====  ========  ==========================================  ====================================  ===========================================
+R1    high      A uniform dihedral window (k1 = 900,        The transport rounds the window sums  Model test of the window; bench run
+                k2 = 1500, k3 = 0) divided with 21-bit      to 16 bits (shift of 5) before the    ``bright``; model sweep of the largest
+                window sums gives a quotient of 79,089,     deorientation unit (specification     unsaturated quotient over bright windows
+                which saturates, so ps reads 13,565         section 6.2).
+                instead of about 11.
+R2    high      Sixteen credits sustain one result per 4    FIFO depth and credits are 20, with   Bench run ``workload`` (figure
+                cycles only while the credit loop stays     an even-length Gray sequence; the     cycles_per_kpixel at most 4,000); the
+                within 64 cycles. At the allowed latency    credit loop is derived in             latency script
+                of 56 the loop is about 67 cycles and the   specification section 8.5.
+                rate falls to about 4,170 cycles per
+                1,000 pixels.
+R3    medium    Degree-6 polynomials at one Horner step     Piecewise degree-2 polynomials with   Gappa proof of every polynomial; model
+                per cycle need about 23 cycles against 18   coefficient tables; the unit's        against a double-precision decomposition
+                budgeted, and degrees that fit give sine    budget is 22 cycles; error targets    over random windows; deorientation unit
+                and cosine errors near 2^-12 (about 5 LSB   in specification section 7.           bench
+                at the output).
+R4    high      The per-cycle budget is 5.8 ns, not         Budget restated; the second radix-4   Placed timing at the slow corner with the
+                6.3 ns. Two radix-4 steps at 2.9 ns leave   digit is selected speculatively in    divider loop reported on its own (no
+                no margin, and the fanout limit of 8 adds   parallel with the first carry-save    negative slack)
+                a buffer level on every digit line.         addition; Horner multiply-adds are
+                                                            pipelined over two cycles.
+R5    high      Eight radix-4 digits with digits -2 to 2    The top quotient bit is resolved in   Divider unit bench (quotients 32,767,
+                reach only 43,690. A divisor of 1,000 and   the registered pre-stage by a         32,768, 43,690, 43,691, 65,535, a dividend
+                a dividend of 50,000,000 give a first       compare with the divisor shifted up   of 65,536 times the divisor, divisors 1, 0
+                residual of 0.763 d, above the 2/3 d        15 bits; four iterations are kept.    and negative); solver unit bench; bench
+                bound, and a wrong quotient.                                                      run ``bright`` for the cases that pixel
+                                                                                                  inputs can reach
+R6    high      A formatter reset alone with the FIFO full  The core-side copy of the formatter   Bench runs ``reset_fmt``, ``reset_both``
+                and out_ready low empties the FIFO, but     reset flushes the result path:        and ``reset_sweep``
+                the 16 spent credits never return, so       in_ready low, in-flight valid bits
+                in_ready stays low for good. Reloading      cleared, credits reloaded on
+                credits instead lets 12 results in flight   release; the minimum reset length
+                overflow the FIFO. in_ready also stayed     covers synchronizers and the front
+                high while the FIFO's write side was in     end (specification section 10).
+                reset.
+R7    medium    The late change's three flops on a gated    Every configuration write drains; a   Bench run ``config`` (reserved field
+                solver leaf never load, because every       free-running leaf beside the solver   written mid-traffic); the floorplan check
+                stage enable is low while the pipeline      keeps three spare sinks; the new      of spare sinks on that leaf; the late
+                drains for the write. A write to the        flops load through a hold             change's own sign-off run
+                reserved field did not drain at all, so     multiplexer; c0 and total power are
+                12 results in flight would take the new     registered together and the branch
+                shift. The new comparator on the branch     is decided alone in the next stage.
+                path had no slack.
+====  ========  ==========================================  ====================================  ===========================================
+
+3. Later changes
+================
+
+No architectural change has been made since the review.
