@@ -407,7 +407,8 @@ lost, and the credits are reloaded to 20 on release. The tile position,
 registers and line buffer are kept, and words that were already past the input
 port complete their line-buffer writes. Traffic resumes with the next word, so
 the results lost are exactly those of the completing words accepted before the
-reset that the formatter had not yet read.
+reset that the formatter had not yet read. A configuration word accepted
+before the reset still takes effect at the end of its drain.
 
 While either side is in reset, ``in_ready`` and ``out_valid`` are low.
 
