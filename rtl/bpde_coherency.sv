@@ -1,0 +1,212 @@
+// ============================================================================
+// bpde_coherency.sv: coherency matrix elements from the Pauli vector
+// ============================================================================
+
+module bpde_coherency #(
+  parameter int CYCLES_PER_PIXEL = 4
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+  input  logic               in_valid,
+  input  logic        [71:0] in_data,
+  input  logic        [7:0]  in_column,
+  input  logic               in_complete,
+  output logic               out_valid,
+  output logic        [7:0]  out_column,
+  output logic               out_complete,
+  output logic signed [15:0] t11,
+  output logic signed [15:0] t22,
+  output logic signed [15:0] t33,
+  output logic signed [15:0] t12_re,
+  output logic signed [15:0] t12_im,
+  output logic signed [15:0] t13_re,
+  output logic signed [15:0] t13_im,
+  output logic signed [15:0] t23_re,
+  output logic signed [15:0] t23_im
+);
+
+  // Each unit forms one element per cycle, so nine elements take PHASES
+  // cycles. The input port holds in_data, in_column and in_complete for
+  // CYCLES_PER_PIXEL cycles, which covers every operand selection and the
+  // tag load.
+  localparam int ELEMENTS = 9;
+  localparam int UNITS    = (ELEMENTS + CYCLES_PER_PIXEL - 1) / CYCLES_PER_PIXEL;
+  localparam int PHASES   = (ELEMENTS + UNITS - 1) / UNITS;
+
+  initial assert (CYCLES_PER_PIXEL >= 4 && CYCLES_PER_PIXEL <= 6);
+
+  // Element k is (a * b) + (c * d), or (a * b) - (c * d), and is formed by
+  // unit k % UNITS in phase k / UNITS. The table gives the subtract flag and
+  // the fields of d, c, b and a, numbered 0 i1, 1 q1, 2 i2, 3 q2, 4 i3, 5 q3.
+  function automatic logic [12:0] element_form(input int k);
+    case (k)
+      0:       return {1'b0, 3'd1, 3'd1, 3'd0, 3'd0};
+      1:       return {1'b0, 3'd3, 3'd3, 3'd2, 3'd2};
+      2:       return {1'b0, 3'd5, 3'd5, 3'd4, 3'd4};
+      3:       return {1'b0, 3'd3, 3'd1, 3'd2, 3'd0};
+      4:       return {1'b1, 3'd3, 3'd0, 3'd2, 3'd1};
+      5:       return {1'b0, 3'd5, 3'd1, 3'd4, 3'd0};
+      6:       return {1'b1, 3'd5, 3'd0, 3'd4, 3'd1};
+      7:       return {1'b0, 3'd5, 3'd3, 3'd4, 3'd2};
+      default: return {1'b1, 3'd5, 3'd2, 3'd4, 3'd3};
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Phase sequence
+  // ==========================================================================
+
+  // Phase p selects its operands while phase[p] is high, multiplies during
+  // phase[p + 1] and rounds during phase[p + 2].
+  logic [PHASES+2:0] phase;
+  logic [PHASES+2:1] phase_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_q <= '0;
+    end else begin
+      phase_q <= phase[PHASES+1:0];
+    end
+  end
+
+  assign phase = {phase_q, in_valid};
+  assign out_valid = phase[PHASES+2];
+
+  // ==========================================================================
+  // Operands
+  // ==========================================================================
+
+  logic clk_operand;
+
+  bpde_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (|phase[PHASES-1:0]),
+    .test_enable (scan_en),
+    .gclk        (clk_operand)
+  );
+
+  logic signed [11:0] operand_a [UNITS];
+  logic signed [11:0] operand_b [UNITS];
+  logic signed [11:0] operand_c [UNITS];
+  logic signed [11:0] operand_d [UNITS];
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_operand
+    logic signed [11:0] a;
+    logic signed [11:0] b;
+    logic signed [11:0] c;
+    logic signed [11:0] d;
+    logic               subtract;
+
+    // One-hot by phase
+    always_comb begin
+      logic [12:0] form;
+
+      a = '0;
+      b = '0;
+      c = '0;
+      d = '0;
+      subtract = 1'b0;
+      for (int p = 0; p < PHASES; p++) begin
+        form = element_form(p * UNITS + unit);
+        if (p * UNITS + unit < ELEMENTS && phase[p]) begin
+          a = a | in_data[12*form[2:0] +: 12];
+          b = b | in_data[12*form[5:3] +: 12];
+          c = c | in_data[12*form[8:6] +: 12];
+          d = d | in_data[12*form[11:9] +: 12];
+          subtract = subtract | form[12];
+        end
+      end
+    end
+
+    // Samples lie within +-2047, so the negated one fits 12 bits
+    always_ff @(posedge clk_operand) begin
+      operand_a[unit] <= a;
+      operand_b[unit] <= b;
+      operand_c[unit] <= subtract ? -c : c;
+      operand_d[unit] <= d;
+    end
+  end
+
+  // ==========================================================================
+  // Products
+  // ==========================================================================
+
+  logic clk_product;
+
+  bpde_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (|phase[PHASES:1]),
+    .test_enable (scan_en),
+    .gclk        (clk_product)
+  );
+
+  // Samples lie within +-2047, so each product fits 23 bits
+  logic signed [22:0] product_ab [UNITS];
+  logic signed [22:0] product_cd [UNITS];
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_product
+    always_ff @(posedge clk_product) begin
+      product_ab[unit] <= 23'(operand_a[unit] * operand_b[unit]);
+      product_cd[unit] <= 23'(operand_c[unit] * operand_d[unit]);
+    end
+  end
+
+  // ==========================================================================
+  // Sum, rounding and element registers
+  // ==========================================================================
+
+  logic signed [15:0] rounded [UNITS];
+  logic signed [15:0] element [ELEMENTS];
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : g_round
+    logic signed [23:0] sum;
+
+    // e = (v + 128) >> 8
+    assign sum = 24'(product_ab[unit]) + 24'(product_cd[unit]) + 24'sd128;
+    assign rounded[unit] = 16'(sum >>> 8);
+  end
+
+  for (genvar p = 0; p < PHASES; p++) begin : g_bank
+    logic clk_bank;
+
+    bpde_clock_gate u_gate_bank (
+      .clk         (clk),
+      .enable      (phase[p+2]),
+      .test_enable (scan_en),
+      .gclk        (clk_bank)
+    );
+
+    for (genvar unit = 0; unit < UNITS; unit++) begin : g_element
+      if (p * UNITS + unit < ELEMENTS) begin : g_used
+        logic signed [15:0] stored;
+
+        always_ff @(posedge clk_bank) begin
+          stored <= rounded[unit];
+        end
+
+        assign element[p*UNITS+unit] = stored;
+      end
+    end
+
+    // The position tag joins the first bank, which is held until the slices
+    // have taken the last one.
+    if (p == 0) begin : g_tag
+      always_ff @(posedge clk_bank) begin
+        out_column <= in_column;
+        out_complete <= in_complete;
+      end
+    end
+  end
+
+  assign t11 = element[0];
+  assign t22 = element[1];
+  assign t33 = element[2];
+  assign t12_re = element[3];
+  assign t12_im = element[4];
+  assign t13_re = element[5];
+  assign t13_im = element[6];
+  assign t23_re = element[7];
+  assign t23_im = element[8];
+
+endmodule
