@@ -247,6 +247,15 @@ def case_bright(log):
         case.config(bm.ADDR_TILE_WIDTH, 5)
         case.pixels(window_rows(window))
 
+    # rounding steps of the off-diagonal rotation, stacked in one tile so
+    # that every fifth row completes one of the chosen windows
+    rounding = sweeps.find_rounding_windows(seed=7, count=8)
+    case.note('%d windows within 2^-15 LSB of a rounding step of Re or Im T12r, '
+              'whose result changes with that rounding' % len(rounding))
+    case.config(bm.ADDR_TILE_WIDTH, 5)
+    for part, window in rounding:
+        case.pixels(window_rows(window))
+
     # largest quotient of a short bright sweep
     best = None
     for _ in range(400):

@@ -7,6 +7,8 @@ import math
 import random
 
 from model import bpde_model as bm
+from model import coeffs as k
+from model.deorient import deorient, deorient_trace
 
 SAMPLE_MAX = 2047
 RAW_TO_M = 1.0 / (256 * 32)
@@ -344,6 +346,52 @@ def search_targets():
     targets.append(('saturated', saturation_cost(False), lambda rng, attempt: dihedral_start(90000), coarse))
     targets.append(('dividend_65536d', saturation_cost(True), lambda rng, attempt: dihedral_start(65536), coarse))
     return targets
+
+
+# ----------------------------------------------------------------------------
+# Rounding boundaries of the off-diagonal rotation
+# ----------------------------------------------------------------------------
+
+def off_diagonal_margin(m, part):
+    """Distance of T12 c + T13 s from the rounding step, in 2^-21 LSB, and its sign."""
+    trace = deorient_trace(*m)
+    c, s = trace['c'], trace['s']
+    if part == 're':
+        first, second = m[3], m[5]
+    else:
+        first, second = m[4], m[6]
+    if m[7] < 0:
+        total = c * first - s * second + (1 << (k.SC_DATA_FRAC - 1))
+    else:
+        total = c * first + s * second + (1 << (k.SC_DATA_FRAC - 1))
+    fraction = total & ((1 << k.SC_DATA_FRAC) - 1)
+    if fraction < (1 << (k.SC_DATA_FRAC - 1)):
+        return fraction, -1
+    return (1 << k.SC_DATA_FRAC) - fraction, 1
+
+
+def find_rounding_windows(seed, count, margin=64, limit=400000):
+    """Windows whose T12 c + T13 s lies within margin of a rounding step, on
+    either part, and whose result changes when that part rounds the other
+    way. Returns a list of (part, window)."""
+    rng = random.Random(seed)
+    found = []
+    for attempt in range(limit):
+        if len(found) >= count:
+            break
+        part = ('re', 'im')[len(found) % 2]
+        window = scene_window(rng, bright=attempt % 2 == 0)
+        m = tuple(bm.transport(value) for value in element_sums(window))
+        distance, direction = off_diagonal_margin(m, part)
+        if distance > margin:
+            continue
+        rotated = list(deorient(*m))
+        result = bm.solver(*rotated, bm.RESET_THR_LOW, bm.RESET_THR_HIGH, bm.RESET_OUT_SCALE)[0]
+        rotated[3 if part == 're' else 4] += direction
+        changed = bm.solver(*rotated, bm.RESET_THR_LOW, bm.RESET_THR_HIGH, bm.RESET_OUT_SCALE)[0]
+        if changed != result:
+            found.append((part, window))
+    return found
 
 
 def find_windows(seed=2, attempts=6, steps=20000, log=None):
