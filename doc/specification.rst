@@ -291,7 +291,143 @@ P = min((p * OUT_SCALE) >> 5, 65535). The 4-bit branch code holds vm in bits
 7. Polynomials and error targets
 ================================
 
-To be completed from the polynomial design scripts.
+7.1 Evaluation
+--------------
+
+The unit reduces the orientation angle to the first octant, finds it with a
+reciprocal and an arctangent, and rotates with the sine and cosine of the half
+angle psi = 2 theta, which is half of atan2(y, x). Angles are held in turns.
+With x and y as in section 6.3, M and m are the larger and the smaller of
+``|x|`` and ``|y|``, and swap is true when ``|y| > |x|``. The steps are::
+
+    k      = min(17 - bitlength(M), 16)
+    M', m' = M << k, m << k                                 16 fraction bits
+    r      = recip(M')                                      22 fraction bits
+    q      = min((m' r) >> 18, 2^20 - 1)                    20 fraction bits
+    alpha  = atan(q)                                        23 fraction bits, turns
+    g      = (2^21 - alpha) >> 2  when swap, else alpha >> 2
+                                                            22 fraction bits, turns
+    sg, cg = sin 2pi g, cos 2pi g                           21 fraction bits
+    c, s   = sg, cg  when x < 0, else cg, sg
+    C      = ((c + s)(c - s)) >> 22                         20 fraction bits
+    S      = (c s) >> 21                                    20 fraction bits
+    d      = C x + S |y|
+    t22r   = ((t22 + t33 + 1) 2^20 + d) >> 21
+    t33r   = ((t22 + t33 + 1) 2^20 - 1 - d) >> 21
+    t12r_re = (c t12_re + s' t13_re + 2^20) >> 21
+    t12r_im = (c t12_im + s' t13_im + 2^20) >> 21
+
+where s' is -s when t23_re < 0 and s otherwise. C and S are cos 2psi and
+sin 2psi, so d approximates the length of (x, y), and t22r + t33r equals
+t22 + t33 exactly. The segment of recip is taken from the 16 fraction bits of
+M', whose leading one is implied. q is formed as m' times the reciprocal's
+last Horner step plus (m' a0) << 2, which is the same product.
+
+Each of recip, atan, sin and cos is a piecewise polynomial of degree 2. The
+leading bits of the argument select a segment i, and the remaining T bits form
+the local argument t. With coefficients a2, a1 and a0 of segment i on the grid
+2^-n and G = n' - n guard bits, the Horner evaluation truncates both steps to
+the grid 2^-n'::
+
+    y1 = ((a2 t) >> (T - G)) + (a1 << G)
+    y  = ((y1 t) >> T) + (a0 << G)
+
+The sine and cosine tables hold a 17th entry for g = 1/8 turn, a constant
+(a2 = a1 = 0). The arctangent needs no clamp, because every evaluated value
+lies in [0, 1/8 turn], which the coefficient generator checks for each q.
+
+7.2 Polynomials
+---------------
+
+The polynomials are listed in the following table. Targets and bounds are
+absolute errors in the function's own unit, and the proved bound covers the
+approximation and both truncations of every segment.
+
+=========  ===============  ========  ===  ===  ===  ===========  =======  ========  ===========
+Function   Domain           Segments  T    n    n'   a2, a1, a0   y1, y    Target    Proved
+                                                     (bits)       (bits)             bound
+=========  ===============  ========  ===  ===  ===  ===========  =======  ========  ===========
+recip      1/x, [1, 2)      32        11   20   22   11, 16, 21   18, 23   2^-19     2^-19.36
+atan       atan(q)/2pi,     32        15   22   23   9, 16, 20    17, 21   2^-21     2^-21.37
+           [0, 1)
+sin, cos   sin 2pi g,       16 + 1    15   21   21   13, 18, 23   18, 23   2^-19     2^-19.13
+           cos 2pi g,
+           [0, 1/8]
+=========  ===============  ========  ===  ===  ===  ===========  =======  ========  ===========
+
+Widths are two's complement and hold every coefficient and every evaluated
+value. The rotation operands c and s are 23 bits wide, C and S 22 bits.
+
+7.3 Error targets
+-----------------
+
+Every output t22r, t33r, t12r_re and t12r_im must lie within 1 LSB of the
+exact rotation of section 6.3 applied to the same 16-bit inputs, for any
+physically consistent window (t11, t22 and t33 in [0, 25575], and each
+off-diagonal element no larger than the geometric mean of its two diagonal
+elements). The final rounding costs 1/2 LSB, and the polynomial targets of
+section 7.2 share out the rest.
+
+With mu_r, mu_a and mu_s the recip, atan and sine/cosine targets, the error of
+the half angle psi in radians is bounded by::
+
+    e_psi = pi mu_a + mu_r + 2^-21 + 2 pi 2^-22 = 5.38e-6
+
+The terms are the arctangent error (in turns), the reciprocal error scaled by
+m' < 2 and halved with the angle, the truncation of q, and the truncation of
+g. The off-diagonal outputs are the vector (t12, t13) turned by (c, s), whose
+length is at most sqrt(25575 x 51150), so that::
+
+    |t12r error| <= 1/2 + sqrt(25575 x 51150) (e_psi + sqrt(2) mu_s) = 0.792 LSB
+
+The diagonal outputs depend on the angle only through 1 - cos 2e_psi, and on
+the length of (c, s) and the truncation of C and S directly. With
+``|(x, y)| <= 51150``::
+
+    |t22r error| = |t33r error|
+                 <= 1/2 + 51150 (2 sqrt(2) mu_s + 2 mu_s^2 + 2 e_psi^2
+                                 + sqrt(2) 2^-20) / 2 = 0.672 LSB
+
+7.4 Choice of coefficients and widths
+-------------------------------------
+
+Segments, coefficients and widths follow the method of Michard, Tisserand and
+Veyrat-Charvillon, "Optimisation d'opérateurs arithmétiques matériels à base
+d'approximations polynomiales" (SYMPA 2006), sections 3.1 to 3.3. Sollya takes
+the place of Maple, and Gappa bounds the evaluation error as in the paper. The
+degree is held at 2 so that the Horner evaluation fits the unit's schedule,
+and the method's search over the degree (section 3.1) becomes a search over
+the number of segments.
+
+1. Minimax (section 3.1). The number of segments is the smallest power of two
+   for which every segment's degree-2 minimax polynomial stays below half the
+   target.
+2. Coefficients (section 3.2). All coefficients of a function share one grid
+   2^-n. For each segment the eight combinations of rounding each minimax
+   coefficient up or down are tried, and the one with the smallest error is
+   kept. Its error is enclosed by Sollya's infnorm. n starts at
+   ceil(-log2 target) and grows until every segment is below the target.
+3. Datapath (section 3.3). n' starts at the first n and grows, and for each n'
+   every n up to n' is tried, until Gappa proves approximation plus both
+   truncations below the target for every segment. The smallest n' is taken
+   because it sets the multiplier widths.
+
+The following table gives the error after each step, taken over all segments.
+
+=========  =========  ============  ==================  ========
+Function   Minimax    Rounded       Evaluated, every    Target
+                      coefficients  argument
+=========  =========  ============  ==================  ========
+recip      2^-20.09   2^-19.92      2^-19.55            2^-19
+atan       2^-24.24   2^-22.88      2^-21.49            2^-21
+sin, cos   2^-20.63   2^-20.27      2^-19.25            2^-19
+=========  =========  ============  ==================  ========
+
+``tools/poly/gen_coeffs.py`` runs the three steps and writes the coefficient
+package, the model's tables and one Gappa script per segment. It is
+deterministic, and ``--check`` compares its output with the committed files.
+``tools/poly/run_gappa.py`` proves every segment again and fails when Gappa is
+missing or any bound is not proved.
 
 8. Flow control and latency
 ===========================

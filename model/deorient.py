@@ -18,7 +18,6 @@ OUTPUT_BITS = 18
 # Grids of the intermediate values (fraction bits)
 NORM_FRAC = 16
 ANGLE_FRAC = k.ATN_DATA_FRAC + 1
-EIGHTH_TURN = 1 << (k.ATN_DATA_FRAC - 3)
 QUARTER_TURN_HALVED = 1 << (ANGLE_FRAC - 3)
 Q_SHIFT = NORM_FRAC + k.REC_DATA_FRAC - k.Q_FRAC
 G_SHIFT = ANGLE_FRAC - k.G_FRAC
@@ -75,16 +74,15 @@ def deorient_trace(t11, t22, t33, t12_re, t12_im, t13_re, t13_im, t23_re, t23_im
     trace.update(rec_index=rec_index, rec_t=rec_t, rec_y1=rec_y1,
                  recip=rec_step + (entry[2] << k.REC_GUARD), q_full=q_full, q=q)
 
-    # Arctangent in turns, clamped to [0, 1/8]
+    # Arctangent in turns. gen_coeffs.py checks that alpha lies within
+    # [0, 1/8] turn for every q, so no clamp follows.
     atn_index = q >> k.ATN_T_BITS
     atn_t = q & ((1 << k.ATN_T_BITS) - 1)
     atn_y1, alpha = _horner(k.ATAN_TABLE[atn_index], atn_t, k.ATN_T_BITS, k.ATN_GUARD)
-    alpha_clamped = min(max(alpha, 0), EIGHTH_TURN)
-    trace.update(atn_index=atn_index, atn_t=atn_t, atn_y1=atn_y1, alpha=alpha,
-                 alpha_clamped=alpha_clamped)
+    trace.update(atn_index=atn_index, atn_t=atn_t, atn_y1=atn_y1, alpha=alpha)
 
     # Half angle g in [0, 1/8] turn; x < 0 exchanges sine and cosine
-    g_full = QUARTER_TURN_HALVED - alpha_clamped if swap else alpha_clamped
+    g_full = QUARTER_TURN_HALVED - alpha if swap else alpha
     g = g_full >> G_SHIFT
     sc_index = g >> k.SC_T_BITS
     sc_t = g & ((1 << k.SC_T_BITS) - 1)

@@ -7,15 +7,18 @@
 // same 16-bit inputs over physically consistent windows.
 // Bound from the budget: t12r 0.792 LSB, t22r and t33r 0.672 LSB.
 //
-// Function   Domain        Target     Segments  n   n'  Proved by Gappa
-// recip      1/x [1,2)     2^-19      32        20  22  yes
-// atan       atan [0,1)    2^-21      32        22  23  yes
-// sincos     sin,cos [0,1/8] 2^-19      16        21  21  yes
+// Function  Domain           Target  Segments  n   n'  Proved by Gappa
+// recip     1/x [1,2)        2^-19   32        20  22  yes
+// atan      atan [0,1)       2^-21   32        22  23  yes
+// sincos    sin,cos [0,1/8]  2^-19   16        21  21  yes
 //
 // atan and its argument g are in turns. q has 20 fraction bits, g 22,
 // C and S 20. Half-angle error bound 5.38e-06 rad.
 
 package bpde_coeff_pkg;
+
+  // Every width is listed, although the unit reads only some
+  /* verilator lint_off UNUSEDPARAM */
 
   localparam int Q_FRAC  = 20;
   localparam int G_FRAC  = 22;
@@ -437,5 +440,7 @@ package bpde_coeff_pkg;
       default: cos_a0 = '0;
     endcase
   endfunction
+
+  /* verilator lint_on UNUSEDPARAM */
 
 endpackage

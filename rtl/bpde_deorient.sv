@@ -109,16 +109,33 @@ module bpde_deorient
     logic               negative_y;
   } pass_t;
 
-  pass_t pass_in;
-  pass_t pass_0;
-  pass_t pass_1;
-  pass_t pass_2;
-  pass_t pass_3;
-  pass_t pass_4;
+  // The last bank drops the fields that are used up by stage 16
+  typedef struct packed {
+    logic signed [15:0] t11;
+    logic signed [15:0] t23_im;
+    logic signed [15:0] t12_im;
+    logic signed [15:0] t13_re;
+    logic signed [15:0] t13_im;
+    logic signed [16:0] x;
+    logic signed [17:0] abs_y;
+    logic signed [16:0] trace;
+    logic               negative_y;
+  } rotate_t;
+
+  pass_t   pass_in;
+  pass_t   pass_0;
+  pass_t   pass_1;
+  pass_t   pass_2;
+
+  // swap is used up at stage 11, so synthesis drops its flop in this bank
+  /* verilator lint_off UNUSEDSIGNAL */
+  pass_t   pass_3;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  rotate_t pass_4;
 
   logic signed [15:0] last_t11;
   logic signed [15:0] last_t23_im;
-  logic               last_negative_y;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
@@ -134,12 +151,19 @@ module bpde_deorient
       pass_3 <= pass_2;
     end
     if (stage[16]) begin
-      pass_4 <= pass_3;
+      pass_4.t11 <= pass_3.t11;
+      pass_4.t23_im <= pass_3.t23_im;
+      pass_4.t12_im <= pass_3.t12_im;
+      pass_4.t13_re <= pass_3.t13_re;
+      pass_4.t13_im <= pass_3.t13_im;
+      pass_4.x <= pass_3.x;
+      pass_4.abs_y <= pass_3.abs_y;
+      pass_4.trace <= pass_3.trace;
+      pass_4.negative_y <= pass_3.negative_y;
     end
     if (stage[20]) begin
       last_t11 <= pass_4.t11;
       last_t23_im <= pass_4.t23_im;
-      last_negative_y <= pass_4.negative_y;
     end
   end
 
@@ -148,7 +172,7 @@ module bpde_deorient
   // ==========================================================================
 
   logic signed [16:0] x;
-  logic signed [16:0] x_negated;
+  logic signed [15:0] x_negated;
   logic        [15:0] abs_x;
   logic        [16:0] abs_y;
   logic        [15:0] abs_t23_re;
@@ -159,8 +183,8 @@ module bpde_deorient
   logic        [4:0]  shift;
 
   assign x = 17'(t22) - 17'(t33);
-  assign x_negated = 17'(t33) - 17'(t22);
-  assign abs_x = x[16] ? x_negated[15:0] : x[15:0];
+  assign x_negated = t33 - t22;
+  assign abs_x = x[16] ? x_negated : x[15:0];
   assign abs_t23_re = t23_re[15] ? 16'(-t23_re) : t23_re;
   assign abs_y = {abs_t23_re, 1'b0};
   assign swap = abs_y > 17'(abs_x);
@@ -208,15 +232,16 @@ module bpde_deorient
   // Stage 1: normalization and reciprocal table
   // ==========================================================================
 
-  logic [NORM_WIDTH-1:0]               major_norm;
+  // The leading one of the normalized major operand is implied
+  logic [NORM_FRAC-1:0]                major_fraction;
   logic [NORM_WIDTH-1:0]               minor_norm;
   logic [REC_INDEX_BITS-1:0]           rec_index;
   logic [REC_T_BITS-1:0]               rec_t;
 
-  assign major_norm = major_q << shift_q;
+  assign major_fraction = NORM_FRAC'(major_q << shift_q);
   assign minor_norm = NORM_WIDTH'(minor_q) << shift_q;
-  assign rec_index = major_norm[NORM_FRAC-1 -: REC_INDEX_BITS];
-  assign rec_t = major_norm[REC_T_BITS-1:0];
+  assign rec_index = major_fraction[NORM_FRAC-1 -: REC_INDEX_BITS];
+  assign rec_t = major_fraction[REC_T_BITS-1:0];
 
   logic [NORM_WIDTH-1:0]               minor_norm_q;
   logic [REC_T_BITS-1:0]               rec_t_q;
@@ -316,7 +341,6 @@ module bpde_deorient
   logic signed [ATN_P_WIDTH-1:0]       atn_product;
   logic signed [ATN_Y1_WIDTH-1:0]      atn_y1;
   logic signed [ATN_Y_WIDTH-1:0]       alpha;
-  logic [ALPHA_WIDTH-1:0]              alpha_clamped;
   logic [ALPHA_WIDTH-1:0]              alpha_q;
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -330,17 +354,6 @@ module bpde_deorient
   assign alpha_full = (atn_product >>> ATN_T_BITS) + (ATN_P_WIDTH'(atn_a0_q) <<< ATN_GUARD);
   assign alpha = alpha_full[ATN_Y_WIDTH-1:0];
 
-  // Clamp to [0, 1/8 turn]
-  always_comb begin
-    if (alpha < 0) begin
-      alpha_clamped = '0;
-    end else if (ATN_P_WIDTH'(alpha) > ATN_P_WIDTH'(1 << (ATN_DATA_FRAC - 3))) begin
-      alpha_clamped = ALPHA_WIDTH'(1 << (ATN_DATA_FRAC - 3));
-    end else begin
-      alpha_clamped = alpha[ALPHA_WIDTH-1:0];
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (stage[6]) begin
       atn_a1_q <= atan_a1(atn_index);
@@ -353,8 +366,10 @@ module bpde_deorient
 
     atn_product <= ATN_P_WIDTH'(atn_a) * ATN_P_WIDTH'(atn_b);
 
+    // The coefficient generator checks that alpha stays within [0, 1/8 turn]
+    // for every q, so no clamp is needed
     if (stage[10]) begin
-      alpha_q <= alpha_clamped;
+      alpha_q <= alpha[ALPHA_WIDTH-1:0];
     end
   end
 
@@ -475,7 +490,6 @@ module bpde_deorient
   logic signed [T12_WIDTH-1:0]         t12_shifted;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign t12_subtract = stage[19] ? pass_4.negative_y : last_negative_y;
   assign t12_total = t12_subtract ? t12_partial - T12_WIDTH'(t12_product)
                                   : t12_partial + T12_WIDTH'(t12_product);
   assign t12_shifted = t12_total >>> SC_DATA_FRAC;
@@ -498,6 +512,11 @@ module bpde_deorient
 
     t12_product <= T12_P_WIDTH'(t12_a) * T12_P_WIDTH'(t12_b);
     t12_partial <= T12_WIDTH'(t12_product) + T12_WIDTH'(1 << (SC_DATA_FRAC - 1));
+
+    // Loaded at stage 18, so the flag holds for this pixel until cycle 22
+    if (stage[18]) begin
+      t12_subtract <= pass_4.negative_y;
+    end
 
     if (stage[19]) begin
       t12_re_q <= t12_rounded;

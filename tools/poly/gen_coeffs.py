@@ -349,12 +349,12 @@ def header_lines(designs, comment):
         "Bound from the budget: t12r %.3f LSB, t22r and t33r %.3f LSB."
         % (off_diagonal, diagonal),
         "",
-        "Function   Domain        Target     Segments  n   n'  Proved by Gappa",
+        "Function  Domain           Target  Segments  n   n'  Proved by Gappa",
     ]
     domains = {"recip": "1/x [1,2)", "atan": "atan [0,1)",
                "sincos": "sin,cos [0,1/8]"}
     for design in designs:
-        lines.append("%-10s %-13s 2^%-7d  %-8d  %-2d  %-2d  yes" % (
+        lines.append("%-9s %-16s 2^%-4d  %-8d  %-2d  %-2d  yes" % (
             design["name"], domains[design["name"]],
             int(round(math.log2(design["target"]))), 1 << design["bits"],
             design["grid"], design["data_grid"]))
@@ -370,7 +370,9 @@ def package_text(designs):
            "// bpde_coeff_pkg.sv: deorientation polynomial tables and widths",
            "// " + "=" * 76]
     out += header_lines(designs, "//")
-    out += ["", "package bpde_coeff_pkg;", ""]
+    out += ["", "package bpde_coeff_pkg;", "",
+            "  // Every width is listed, although the unit reads only some",
+            "  /* verilator lint_off UNUSEDPARAM */", ""]
     out += ["  localparam int Q_FRAC  = %d;" % Q_FRAC,
             "  localparam int G_FRAC  = %d;" % G_FRAC,
             "  localparam int CS_FRAC = %d;" % CS_FRAC, ""]
@@ -399,6 +401,8 @@ def package_text(designs):
                 out.append("    endcase")
                 out.append("  endfunction")
                 out.append("")
+    out.append("  /* verilator lint_on UNUSEDPARAM */")
+    out.append("")
     out.append("endpackage")
     return "\n".join(out) + "\n"
 
@@ -432,6 +436,14 @@ def main():
     arguments = parser.parse_args()
 
     designs = [design_group(group) for group in GROUPS]
+
+    # The datapath has no clamp on the arctangent, so every evaluated value
+    # must lie within [0, 1/8 turn]
+    for design in designs:
+        if design["name"] == "atan":
+            low, high = design["y_range"]
+            if low < 0 or high > 1 << (design["data_grid"] - 3):
+                sys.exit("atan: evaluated range [%d, %d] leaves [0, 1/8 turn]" % (low, high))
 
     outputs = {PACKAGE_FILE: package_text(designs), MODEL_FILE: model_text(designs)}
     for design in designs:
