@@ -37,7 +37,7 @@ module bedstraw_pde #(
   localparam int SLICE_LATENCY     = 5;
   localparam int TRANSPORT_LATENCY = 2;
   localparam int DEORIENT_LATENCY  = 22;
-  localparam int SOLVER_LATENCY    = 17;
+  localparam int SOLVER_LATENCY    = 18;
   localparam int LATENCY           = IN_PORT_LATENCY + COHERENCY_LATENCY + SLICE_LATENCY
                                    + TRANSPORT_LATENCY + DEORIENT_LATENCY + SOLVER_LATENCY;
   localparam int FIFO_DEPTH        = 20;

@@ -82,7 +82,7 @@ module bpde_div_r16 (
   assign done = stage_valid[DIV_LATENCY-1];
 
   // ==========================================================================
-  // Stage 1: divisor checks and leading-zero count
+  // Stage 1: divisor checks and normalization
   // ==========================================================================
 
   logic        divisor_invalid;
@@ -111,29 +111,27 @@ module bpde_div_r16 (
   // is needed.
   always_ff @(posedge clk) begin
     check_dividend <= dividend[34:0];
-    check_divisor <= divisor[18:0];
+    check_divisor <= divisor[18:0] << lead_zeros;
     check_shift <= lead_zeros;
     check_invalid <= divisor_invalid;
     check_saturate <= dividend_large;
   end
 
   // ==========================================================================
-  // Stage 2: normalization and top quotient bit
+  // Stage 2: dividend normalization and top quotient bit
   // ==========================================================================
 
   // A dividend that does not saturate stays below 2^35 after the shift.
   logic [34:0] shifted_dividend;
-  logic [18:0] shifted_divisor;
   logic        top_bit;
 
   assign shifted_dividend = check_dividend << check_shift;
-  assign shifted_divisor = check_divisor << check_shift;
 
   // Eight digits of -2 to 2 reach only 43,690, so the quotient bit of weight
   // 2^15 is decided here. It is compared on five dividend and four divisor
   // bits, so it can be set where the exact bit is clear, leaving a remaining
   // quotient down to -4,096 that the recurrence still covers.
-  assign top_bit = (shifted_dividend[34:30] >= {1'b0, shifted_divisor[18:15]});
+  assign top_bit = (shifted_dividend[34:30] >= {1'b0, check_divisor[18:15]});
 
   logic [15:0] norm_low;
   logic [18:0] norm_divisor;
@@ -145,7 +143,7 @@ module bpde_div_r16 (
   always_ff @(posedge clk) begin
     if (stage_valid[0]) begin
       norm_low <= shifted_dividend[15:0];
-      norm_divisor <= shifted_divisor;
+      norm_divisor <= check_divisor;
       norm_top <= top_bit;
       norm_invalid <= check_invalid;
       norm_saturate <= check_saturate;
@@ -162,7 +160,7 @@ module bpde_div_r16 (
   logic [18:0] divisor_less_one;
   logic [21:0] top_multiple;
 
-  assign divisor_less_one = shifted_divisor - 19'd1;
+  assign divisor_less_one = check_divisor - 19'd1;
   assign top_multiple = {22{top_bit}} & ~{2'b00, divisor_less_one, 1'b1};
 
   logic [19:0] residual_sum;

@@ -91,7 +91,7 @@ module bpde_solver #(
 
   localparam int START_STAGE = 7;
   localparam int DONE_STAGE = START_STAGE + 7;
-  localparam int LAST_STAGE = 16;
+  localparam int LAST_STAGE = 17;
 
   logic [LAST_STAGE:0]            stage;
   logic [DONE_STAGE-1:1]          early_stage;
@@ -218,6 +218,9 @@ module bpde_solver #(
   localparam tree_row_t THRESHOLD_OFFSET =
       TREE_WIDTH'(-(64'sd255 <<< 19) - (64'sd1 <<< 25) + 64'sd64);
 
+  // The thresholds arrive from the configuration block at the far end of
+  // the channel, so the one in use is registered here. Thresholds change
+  // only while the pipeline is empty.
   logic        [7:0]  threshold;
   tree_rows_t         threshold_rows;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -227,7 +230,9 @@ module bpde_solver #(
   logic               below_1;
   logic               above_2;
 
-  assign threshold = stage[2] ? thr_high : thr_low;
+  always_ff @(posedge clk) begin
+    threshold <= stage[1] ? thr_high : thr_low;
+  end
 
   always_comb begin
     threshold_rows = '{default: '0};
@@ -250,117 +255,188 @@ module bpde_solver #(
   end
 
   // ==========================================================================
-  // Stage 3: volume power
+  // Stages 1 and 2: volume power candidates
+  // ==========================================================================
+
+  // base = t33r - a and t22r - a are formed in stage 1. Stage 2 forms both
+  // volume powers and, for the 15/4 model, the floors of pvc * 10923 and
+  // pvc * 15292 over 2^16, before stage 3 knows the model. A positive base
+  // lies below 2^17.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [18:0] base_1;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [19:0] t22_less_a_1;
+
+  always_ff @(posedge clk) begin
+    base_1 <= 19'(t33_0) - 19'(a_signed);
+    t22_less_a_1 <= 20'(t22_0) - 20'(a_signed);
+  end
+
+  // With pv = (15 b - r) / 4, where r = -b mod 4, each floor becomes
+  // (15 c b - c r) >> 18, and 15 c has only four ones for both constants.
+  // A negative base gives a zero pvc, so its products go unused and the rows
+  // take b unsigned.
+  localparam int CORRELATION_TAPS [4] = '{0, 2, 15, 17};
+  localparam int BOUNCE_TAPS [4] = '{2, 15, 16, 17};
+
+  logic        [16:0] base_low;
+  logic        [1:0]  base_remainder;
+  logic        [16:0] base_positive;
+  tree_row_t          correlation_correction;
+  tree_row_t          bounce_correction;
+  tree_rows_t         correlation_rows;
+  tree_rows_t         bounce_rows;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        [79:0] correlation_tree;
+  logic        [79:0] bounce_tree;
+  logic        [18:0] correlation_low;
+  logic        [18:0] bounce_low;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign base_low = base_1[16:0];
+  assign base_remainder = {base_low[1] ^ base_low[0], base_low[0]};
+  assign base_positive = base_1[18] ? '0 : base_low;
+
+  // Each correction enters as 2^16 - c r, and a constant row takes the
+  // -2^16, so that no row needs sign bits that depend on r
+  localparam tree_row_t CORRECTION_OFFSET = TREE_WIDTH'(-(64'sd1 <<< 16));
+
+  always_comb begin
+    case (base_remainder)
+      2'd0:    correlation_correction = TREE_WIDTH'(65536);
+      2'd1:    correlation_correction = TREE_WIDTH'(65536 - 10923);
+      2'd2:    correlation_correction = TREE_WIDTH'(65536 - 21846);
+      default: correlation_correction = TREE_WIDTH'(65536 - 32769);
+    endcase
+    case (base_remainder)
+      2'd0:    bounce_correction = TREE_WIDTH'(65536);
+      2'd1:    bounce_correction = TREE_WIDTH'(65536 - 15292);
+      2'd2:    bounce_correction = TREE_WIDTH'(65536 - 30584);
+      default: bounce_correction = TREE_WIDTH'(65536 - 45876);
+    endcase
+  end
+
+  always_comb begin
+    correlation_rows = '{default: '0};
+    bounce_rows = '{default: '0};
+    for (int i = 0; i < 4; i++) begin
+      correlation_rows[i] = TREE_WIDTH'(base_low) << CORRELATION_TAPS[i];
+      bounce_rows[i] = TREE_WIDTH'(base_low) << BOUNCE_TAPS[i];
+    end
+    correlation_rows[4] = correlation_correction;
+    correlation_rows[5] = CORRECTION_OFFSET;
+    bounce_rows[4] = bounce_correction;
+    bounce_rows[5] = CORRECTION_OFFSET;
+  end
+
+  assign correlation_tree = reduce_rows(correlation_rows, 6);
+  assign bounce_tree = reduce_rows(bounce_rows, 6);
+
+  // The low 18 bits are added here, and the upper 20 bits stay in
+  // carry-save form with the carry out of the low part
+  assign correlation_low = 19'(correlation_tree[17:0]) + 19'(correlation_tree[TREE_WIDTH+17:TREE_WIDTH]);
+  assign bounce_low = 19'(bounce_tree[17:0]) + 19'(bounce_tree[TREE_WIDTH+17:TREE_WIDTH]);
+
+  // vm 1 subtracts the correlation share as ~sum + ~carry + 2 - carry-in,
+  // and the double-bounce share is always subtracted. d_four_2 is d for vm 2
+  // and for a negative base.
+  logic [18:0] pvc_fifteen_2;
+  logic [19:0] d_four_2;
+  logic [19:0] correlation_sum_2;
+  logic [19:0] correlation_carry_2;
+  logic [1:0]  correlation_carry_in_2;
+  logic [19:0] bounce_sum_2;
+  logic [19:0] bounce_carry_2;
+  logic [1:0]  bounce_carry_in_2;
+
+  always_ff @(posedge clk) begin
+    pvc_fifteen_2 <= 19'(((21'(base_positive) << 4) - 21'(base_positive)) >> 2);
+    d_four_2 <= t22_less_a_1 - 20'(base_positive);
+    correlation_sum_2 <= correlation_tree[37:18] ^ {20{below_1}};
+    correlation_carry_2 <= correlation_tree[TREE_WIDTH+37:TREE_WIDTH+18] ^ {20{below_1}};
+    correlation_carry_in_2 <= below_1 ? 2'd2 - 2'(correlation_low[18]) : 2'(correlation_low[18]);
+    bounce_sum_2 <= ~bounce_tree[37:18];
+    bounce_carry_2 <= ~bounce_tree[TREE_WIDTH+37:TREE_WIDTH+18];
+    bounce_carry_in_2 <= 2'd2 - 2'(bounce_low[18]);
+  end
+
+  // ==========================================================================
+  // Stage 3: volume model, surface, double bounce and correlation
   // ==========================================================================
 
   logic        [1:0]  vm_next;
-  logic signed [18:0] base;
-  logic signed [20:0] pv_four;
-  logic signed [22:0] pv_fifteen;
-  logic signed [20:0] pv_next;
+  logic               volume_share;
+  logic               positive;
+  logic        [18:0] pvc_next;
+  logic signed [19:0] s_next;
+  tree_rows_t         correlation_rows_3;
+  tree_rows_t         bounce_rows_3;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        [79:0] correlation_tree_3;
+  logic        [79:0] bounce_tree_3;
+  logic        [19:0] cre_volume;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        [19:0] d_volume;
+  logic signed [18:0] cre_next;
 
+  // The 15/4 shares apply to vm 1 and 3 with a positive base only
   assign vm_next = below_1 ? 2'd1 : (above_2 ? 2'd3 : 2'd2);
-  assign base = 19'(t33_0) - 19'(a_signed);
-  assign pv_four = 21'(base) <<< 2;
-  assign pv_fifteen = (23'(base) <<< 4) - 23'(base);
-  assign pv_next = (vm_next == 2'd2) ? pv_four : 21'(pv_fifteen >>> 2);
+  assign positive = ~base_1[18];
+  assign volume_share = (below_1 | above_2) & positive;
+  assign pvc_next = (below_1 | above_2) ? pvc_fifteen_2 : {base_positive, 2'b00};
 
-  logic [1:0]  vm_3;
-  logic [18:0] pvc_3;
-  logic [15:0] a_3;
+  // s is formed for both models, and the model picks one at the end
+  assign s_next = (below_1 | above_2) ? 20'(t11_0) - 20'(pvc_fifteen_2 >> 1)
+                                      : 20'(t11_0) - 20'({base_positive, 1'b0});
+
+  always_comb begin
+    correlation_rows_3 = '{default: '0};
+    correlation_rows_3[0] = TREE_WIDTH'(20'(t12_re_0));
+    correlation_rows_3[1] = TREE_WIDTH'(correlation_sum_2);
+    correlation_rows_3[2] = TREE_WIDTH'(correlation_carry_2);
+    correlation_rows_3[3] = TREE_WIDTH'(correlation_carry_in_2);
+    bounce_rows_3 = '{default: '0};
+    bounce_rows_3[0] = TREE_WIDTH'(t22_less_a_1);
+    bounce_rows_3[1] = TREE_WIDTH'(bounce_sum_2);
+    bounce_rows_3[2] = TREE_WIDTH'(bounce_carry_2);
+    bounce_rows_3[3] = TREE_WIDTH'(bounce_carry_in_2);
+  end
+
+  assign correlation_tree_3 = reduce_rows(correlation_rows_3, 4);
+  assign bounce_tree_3 = reduce_rows(bounce_rows_3, 4);
+  assign cre_volume = correlation_tree_3[19:0] + correlation_tree_3[TREE_WIDTH+19:TREE_WIDTH];
+  assign d_volume = bounce_tree_3[19:0] + bounce_tree_3[TREE_WIDTH+19:TREE_WIDTH];
+  assign cre_next = volume_share ? cre_volume[18:0] : 19'(t12_re_0);
+
+  logic        [1:0]  vm_3;
+  logic        [18:0] pvc_3;
+  logic        [15:0] a_3;
+  logic signed [19:0] s_3;
+  logic signed [19:0] d_3;
 
   always_ff @(posedge clk) begin
     if (stage[3]) begin
       vm_3 <= vm_next;
-      pvc_3 <= (pv_next > 0) ? pv_next[18:0] : '0;
+      pvc_3 <= pvc_next;
       a_3 <= a_0;
+      s_3 <= s_next;
+      d_3 <= volume_share ? d_volume : d_four_2;
     end
   end
 
   // ==========================================================================
-  // Stage 4: surface, double bounce and correlation
+  // Stages 3 and 4: squared correlation
   // ==========================================================================
 
-  // Each floor of a constant product is folded into one tree: with
-  // x = 65536 k + r, b - k equals (65536 b + 65535 - x) >> 16.
-  //
-  // d: 15292 is 16384 - 1092, and vm 2 drops the 1092 rows, which leaves
-  // t22r - a - (pvc >> 2). Negative rows enter as complements, their +1 and
-  // the sign corrections in the constant row.
-  localparam tree_row_t D_OFFSET =
-      TREE_WIDTH'(64'sd65535 - (64'sd1 <<< 33) + (64'sd1 <<< 16) - (64'sd1 <<< 32)
-                  + (64'sd1 <<< 14) - (64'sd1 <<< 33));
-
-  // cre: 10923 has ones at bits 0, 1, 3, 5, 7, 9, 11 and 13. vm 1 subtracts
-  // the product as ~pvc * 10923 plus a constant, vm 2 adds nothing.
-  localparam tree_row_t CRE_OFFSET = TREE_WIDTH'(-(64'sd1 <<< 33));
-  localparam tree_row_t CRE_OFFSET_VM1 =
-      TREE_WIDTH'(-(64'sd1 <<< 33) + 64'sd10923 * (64'sd1 - (64'sd1 <<< 19)) + 64'sd65535);
-  localparam int CRE_TAPS [8] = '{0, 1, 3, 5, 7, 9, 11, 13};
-
-  logic [18:0] volume_share;
-  logic [18:0] correlation_share;
-  tree_rows_t  d_rows;
-  tree_rows_t  cre_rows;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [79:0] d_tree;
-  logic [79:0] cre_tree;
-  logic [35:0] d_sum;
-  logic [34:0] cre_sum;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign volume_share = (vm_3 == 2'd2) ? '0 : pvc_3;
-  assign correlation_share = (vm_3 == 2'd1) ? ~volume_share : volume_share;
-
-  always_comb begin
-    d_rows = '{default: '0};
-    d_rows[0] = TREE_WIDTH'({~t22_0[17], t22_0[16:0]}) << 16;
-    d_rows[1] = TREE_WIDTH'({~a_0}) << 16;
-    d_rows[2] = TREE_WIDTH'({~pvc_3}) << 14;
-    d_rows[3] = TREE_WIDTH'(volume_share) << 10;
-    d_rows[4] = TREE_WIDTH'(volume_share) << 6;
-    d_rows[5] = TREE_WIDTH'(volume_share) << 2;
-    d_rows[6] = D_OFFSET;
-  end
-
-  always_comb begin
-    cre_rows = '{default: '0};
-    for (int i = 0; i < 8; i++) begin
-      cre_rows[i] = TREE_WIDTH'(correlation_share) << CRE_TAPS[i];
-    end
-    cre_rows[8] = TREE_WIDTH'({~t12_re_0[17], t12_re_0[16:0]}) << 16;
-    cre_rows[9] = (vm_3 == 2'd1) ? CRE_OFFSET_VM1 : CRE_OFFSET;
-  end
-
-  assign d_tree = reduce_rows(d_rows, 7);
-  assign cre_tree = reduce_rows(cre_rows, 10);
-  assign d_sum = d_tree[35:0] + d_tree[TREE_WIDTH+35:TREE_WIDTH];
-  assign cre_sum = cre_tree[34:0] + cre_tree[TREE_WIDTH+34:TREE_WIDTH];
-
-  logic signed [19:0] s_4;
-  logic signed [19:0] d_4;
-  logic signed [18:0] cre_4;
-
-  always_ff @(posedge clk) begin
-    if (stage[4]) begin
-      s_4 <= 20'(t11_0) - 20'(pvc_3 >> 1);
-      d_4 <= d_sum[35:16];
-    end
-    cre_4 <= cre_sum[34:16];
-  end
-
-  // ==========================================================================
-  // Stages 4 and 5: squared correlation
-  // ==========================================================================
-
-  // One squarer takes cim in stage 4 and cre in stage 5. A negative x is
+  // One squarer takes cim in stage 3 and cre in stage 4. Its operand register
+  // is loaded one cycle ahead, with cre straight from stage 3. A negative x is
   // squared as m^2 + 2m + 1 with m = ~x, which avoids a negation ahead of the
   // tree. Partial products are packed by column, so the tree has as many rows
   // as the tallest column.
   //
-  // The tree output is held one cycle in carry-save form. Stage 5 takes it as
-  // two rows (cim^2), and stage 6 adds it (n = cre^2 + cim^2). Both rows are
-  // used modulo 2^36, which n never reaches.
+  // The tree output is held one cycle in carry-save form. Stage 4 takes it as
+  // two rows (cim^2), and stages 5 and 6 add it (n = cre^2 + cim^2). Both
+  // rows are used modulo 2^36, which n never reaches.
   localparam int MAGNITUDE_BITS = 18;
 
   function automatic int square_row_count();
@@ -385,17 +461,20 @@ module bpde_solver #(
 
   localparam int SQUARE_ROWS = square_row_count();
 
-  logic [17:0] magnitude;
-  logic        negative;
-  tree_rows_t  square_rows;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [79:0] square_tree;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [35:0] square_sum_held;
-  logic [35:0] square_carry_held;
   logic signed [18:0] square_in;
+  logic        [17:0] magnitude;
+  logic               negative;
+  tree_rows_t         square_rows;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        [79:0] square_tree;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        [35:0] square_sum_held;
+  logic        [35:0] square_carry_held;
 
-  assign square_in = stage[5] ? cre_4 : 19'(t12_im_0);
+  always_ff @(posedge clk) begin
+    square_in <= stage[3] ? cre_next : 19'(t12_im_0);
+  end
+
   assign negative = square_in[18];
   assign magnitude = square_in[17:0] ^ {18{negative}};
 
@@ -416,9 +495,9 @@ module bpde_solver #(
     square_rows[height[0]][0] = negative;
     height[0]++;
     for (int k = 0; k < 36; k++) begin
-      square_rows[height[k]][k] = stage[5] & square_sum_held[k];
+      square_rows[height[k]][k] = stage[4] & square_sum_held[k];
       height[k]++;
-      square_rows[height[k]][k] = stage[5] & square_carry_held[k];
+      square_rows[height[k]][k] = stage[4] & square_carry_held[k];
       height[k]++;
     end
   end
@@ -431,8 +510,19 @@ module bpde_solver #(
   end
 
   // ==========================================================================
-  // Stage 6: dividend and divisor
+  // Stages 5 and 6: dividend and divisor
   // ==========================================================================
+
+  // n is added in two halves, the low one in stage 5
+  logic [18:0] n_low_5;
+  logic [35:18] n_sum_5;
+  logic [35:18] n_carry_5;
+
+  always_ff @(posedge clk) begin
+    n_low_5 <= 19'(square_sum_held[17:0]) + 19'(square_carry_held[17:0]);
+    n_sum_5 <= square_sum_held[35:18];
+    n_carry_5 <= square_carry_held[35:18];
+  end
 
   // The divisor is s or d, and the other one is kept, so that after division
   // divisor + q and other - q give both powers
@@ -445,10 +535,10 @@ module bpde_solver #(
   logic               surface_6;
 
   always_ff @(posedge clk) begin
-    n_6 <= square_sum_held + square_carry_held;
+    n_6 <= {n_sum_5 + n_carry_5 + 18'(n_low_5[18]), n_low_5[17:0]};
     if (stage[6]) begin
-      divisor_6 <= surface_2 ? s_4 : d_4;
-      other_6 <= surface_2 ? d_4 : s_4;
+      divisor_6 <= surface_2 ? s_3 : d_3;
+      other_6 <= surface_2 ? d_3 : s_3;
       pvc_6 <= pvc_3;
       a_6 <= a_3;
       vm_6 <= vm_3;
@@ -497,62 +587,84 @@ module bpde_solver #(
   // Stage 14: surface and double-bounce powers
   // ==========================================================================
 
-  // Both powers lie below 2^18 when positive
+  // Both powers lie below 2^18 when positive. A divisor of zero or less gives
+  // a zero quotient, so divisor + q takes the divisor's sign and is clamped
+  // here. other - q is clamped where the scale tree takes it.
   logic signed [19:0] power_sum;
   logic signed [19:0] power_difference;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [19:0] ps_next;
-  logic signed [19:0] pd_next;
-  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign power_sum = divisor_10 + 20'(signed'({1'b0, quotient}));
+  assign power_sum = divisor_10[19] ? '0 : divisor_10 + 20'(signed'({1'b0, quotient}));
   assign power_difference = other_10 - 20'(signed'({1'b0, quotient}));
-  assign ps_next = surface_10 ? power_sum : power_difference;
-  assign pd_next = surface_10 ? power_difference : power_sum;
 
-  logic [17:0] ps_clamped;
-  logic [17:0] pd_14;
-  logic [3:0]  branch_14;
-
-  assign ps_clamped = ps_next[19] ? '0 : ps_next[17:0];
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [19:0] ps_14;
+  logic signed [19:0] pd_14;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        [3:0]  branch_14;
 
   always_ff @(posedge clk) begin
-    pd_14 <= pd_next[19] ? '0 : pd_next[17:0];
     if (stage[DONE_STAGE]) begin
+      ps_14 <= surface_10 ? power_sum : power_difference;
+      pd_14 <= surface_10 ? power_difference : power_sum;
       branch_14 <= {quotient_flag, surface_10, vm_10};
     end
   end
 
   // ==========================================================================
-  // Stages 13 to 16: output scale
+  // Stages 13 to 17: output scale
   // ==========================================================================
 
-  // One tree scales pvc, pc, ps and pd in that order. Its operand register
-  // is loaded one cycle ahead, with ps straight from stage 14.
-  logic [18:0] scale_in;
-  tree_rows_t  scale_rows;
+  // One tree scales pvc, pc, ps and pd in that order, over two stages. The
+  // first reduces the rows and adds the low 10 bits, the second adds the
+  // rest and saturates. The output scale is registered here, because it
+  // arrives from the far end of the channel and changes only while the
+  // pipeline is empty.
+  localparam int SCALE_SPLIT = 10;
+
+  logic [7:0]           scale_factor;
+  logic [18:0]          scale_in;
+  tree_rows_t           scale_rows;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [79:0] scale_tree;
-  logic [26:0] scale_product;
+  logic [79:0]          scale_tree;
+  logic [SCALE_SPLIT:0] scale_low;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0] scaled;
 
   always_ff @(posedge clk) begin
-    scale_in <= ({19{stage[12]}} & pvc_10)
-              | ({19{stage[13]}} & {2'b00, a_10, 1'b0})
-              | ({19{stage[DONE_STAGE]}} & {1'b0, ps_clamped})
-              | ({19{stage[15]}} & {1'b0, pd_14});
+    scale_factor <= out_scale;
   end
+
+  assign scale_in = ({19{stage[13]}} & pvc_10)
+                  | ({19{stage[DONE_STAGE]}} & {2'b00, a_10, 1'b0})
+                  | ({19{stage[15] & ~ps_14[19]}} & {1'b0, ps_14[17:0]})
+                  | ({19{stage[16] & ~pd_14[19]}} & {1'b0, pd_14[17:0]});
 
   always_comb begin
     scale_rows = '{default: '0};
     for (int i = 0; i < 8; i++) begin
-      scale_rows[i] = TREE_WIDTH'({19{out_scale[i]}} & scale_in) << i;
+      scale_rows[i] = TREE_WIDTH'({19{scale_factor[i]}} & scale_in) << i;
     end
   end
 
   assign scale_tree = reduce_rows(scale_rows, 8);
-  assign scale_product = scale_tree[26:0] + scale_tree[TREE_WIDTH+26:TREE_WIDTH];
+  assign scale_low = (SCALE_SPLIT+1)'(scale_tree[SCALE_SPLIT-1:0])
+                   + (SCALE_SPLIT+1)'(scale_tree[TREE_WIDTH+SCALE_SPLIT-1:TREE_WIDTH]);
+
+  logic [26:SCALE_SPLIT] scale_sum;
+  logic [26:SCALE_SPLIT] scale_carry;
+  logic [SCALE_SPLIT:5]  scale_low_held;
+
+  always_ff @(posedge clk) begin
+    scale_sum <= scale_tree[26:SCALE_SPLIT];
+    scale_carry <= scale_tree[TREE_WIDTH+26:TREE_WIDTH+SCALE_SPLIT];
+    scale_low_held <= scale_low[SCALE_SPLIT:5];
+  end
+
+  logic [26:SCALE_SPLIT] scale_high;
+  logic [26:5]           scale_product;
+  logic [15:0]           scaled;
+
+  assign scale_high = scale_sum + scale_carry + (27-SCALE_SPLIT)'(scale_low_held[SCALE_SPLIT]);
+  assign scale_product = {scale_high, scale_low_held[SCALE_SPLIT-1:5]};
   assign scaled = (scale_product[26:21] != '0) ? 16'hFFFF : scale_product[20:5];
 
   logic [15:0] pv_out;
@@ -561,16 +673,16 @@ module bpde_solver #(
   logic [15:0] pd_out;
 
   always_ff @(posedge clk) begin
-    if (stage[13]) begin
+    if (stage[DONE_STAGE]) begin
       pv_out <= scaled;
     end
-    if (stage[DONE_STAGE]) begin
+    if (stage[15]) begin
       pc_out <= scaled;
     end
-    if (stage[15]) begin
+    if (stage[16]) begin
       ps_out <= scaled;
     end
-    if (stage[16]) begin
+    if (stage[17]) begin
       pd_out <= scaled;
     end
   end

@@ -5,7 +5,7 @@
 module bpde_solver_tb;
 
   localparam int CYCLES_PER_PIXEL = 4;
-  localparam int LATENCY = 17;
+  localparam int LATENCY = 18;
   localparam int MAX_VECTORS = 32768;
   localparam int VECTOR_BITS = 196;
 
