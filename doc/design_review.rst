@@ -71,4 +71,24 @@ R7    medium    The late change's three flops on a gated    Every configuration 
 3. Later changes
 ================
 
-No architectural change has been made since the review.
+Changes to the plan made during implementation are listed in the following
+table, each with the case that forced it and the check that covers it.
+
+====  ========  ==========================================  ====================================  ===========================================
+No.   Severity  Case                                        Change                                Covered by
+====  ========  ==========================================  ====================================  ===========================================
+L1    low       The nine elements share three multiplier    The former takes 5 cycles instead of  Latency bench (54 cycles); bench run
+                units, which need three cycles, with an     4, and the FIFO write takes place at  ``workload``
+                operand register ahead of them and the      the edge that ends the solver's last
+                scaling after them, so 4 cycles are not     stage, so the total is unchanged.
+                enough.
+L2    medium    Output scaling, the volume-model select     The solver takes 11 cycles instead    Solver unit bench; latency bench; placed
+                ahead of the correlation multiply-add and   of 10. The engine's latency is 54 of  timing at the slow corner
+                the division's clamp missed 7.04 ns by up   the allowed 56 cycles, leaving 2
+                to 2.2 ns before placement.                 spare.
+L3    medium    The first synthesis counts 56,931 logic     Throughput stays at one pixel every   ``signoff --only size`` (ceiling 64,000);
+                cells against the plan's 32,500. The        4 cycles, since the goal of at most   runs/ records the count per unit
+                deorientation unit alone is 21,836 and      4,000 cycles per 1,000 pixels
+                the result FIFO 7,191.                      excludes 5 or 6; the core is sized
+                                                            from the measured area.
+====  ========  ==========================================  ====================================  ===========================================

@@ -1,0 +1,191 @@
+# ============================================================================
+# Makefile: Bedstraw-PDE build, flow and checks
+# ============================================================================
+
+SHELL := /bin/bash
+
+DESIGN       = bedstraw_pde
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 8
+FLOW_VARIANT ?= base
+
+OPENROAD ?= $(shell command -v openroad)
+YOSYS    ?= $(shell command -v yosys)
+SIGNOFF  ?= signoff
+
+# ============================================================================
+# Physical flow (OpenROAD-flow-scripts)
+# ============================================================================
+
+FLOW_WORK = $(CURDIR)/build/flow
+RESULTS   = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
+LOGS      = $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
+OBJECTS   = $(FLOW_WORK)/objects/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(FLOW_WORK) \
+       FLOW_VARIANT=$(FLOW_VARIANT) \
+       NUM_CORES=$(NUM_CORES) \
+       OPENROAD_EXE=$(OPENROAD) \
+       YOSYS_EXE=$(YOSYS)
+
+.PHONY: synth floorplan place cts route final clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan:
+	$(ORFS) floorplan
+
+# Global placement, design repair, detailed placement and setup repair
+place:
+	$(ORFS) place
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+final:
+	$(ORFS) finish
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)
+
+# Slack summary, violations by unit and worst paths of a stage's database
+TIMING_STAGE ?= 3_place
+
+.PHONY: timing layout-image
+
+timing:
+	$(ORFS) vars >/dev/null
+	TIMING_DATABASE=$(RESULTS)/$(TIMING_STAGE).odb \
+	TIMING_SETTINGS=$(OBJECTS)/vars.tcl \
+	TIMING_REPORTS=$(FLOW_WORK)/timing/$(TIMING_STAGE) \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) tools/flow_timing.tcl
+
+# Picture of the placed design for runs/img
+IMAGE_FILE ?= runs/img/placed.png
+
+layout-image:
+	IMAGE_DATABASE=$(RESULTS)/$(TIMING_STAGE).odb IMAGE_FILE=$(IMAGE_FILE) IMAGE_WIDTH=1200 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit tools/flow_image.tcl
+
+# ============================================================================
+# Floorplan and constraint checks
+# ============================================================================
+
+CHECK_DATABASE ?= $(RESULTS)/3_place.odb
+CHECK_SETTINGS ?= $(OBJECTS)/vars.tcl
+CHECK_LEGAL    ?= 1
+
+.PHONY: check-floorplan signoff-early global-place flow-ci
+
+check-floorplan:
+	$(ORFS) vars >/dev/null
+	CHECK_DATABASE=$(CHECK_DATABASE) \
+	CHECK_SETTINGS=$(CHECK_SETTINGS) \
+	CHECK_LEGAL=$(CHECK_LEGAL) \
+	CHECK_REPORTS=$(CURDIR)/build/flow/check/$(FLOW_VARIANT) \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) tools/check_floorplan.tcl
+
+signoff-early:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(CHECK_DATABASE) --out build/signoff-early
+
+# CI takes the flow through global placement only, and judges that database
+global-place:
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+
+flow-ci: global-place
+	$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECK_LEGAL=0
+	$(MAKE) --no-print-directory signoff-early CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb
+
+# ============================================================================
+# Simulation and testbench
+# ============================================================================
+
+KIT_REF    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+             $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+VERILATOR_SIM = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+                -DFUNCTIONAL -j 4
+
+SIM_BUILD = $(CURDIR)/build/sim
+TEST     ?= workload
+
+.PHONY: sim latency unit model-test vectors-check gappa coeffs-check signoff-function
+
+# One run of the top-level testbench, for debugging: make sim TEST=config
+sim:
+	mkdir -p $(SIM_BUILD)
+	$(VERILATOR_SIM) --top-module bedstraw_pde_tb -Mdir $(SIM_BUILD)/obj \
+	  $(RTL_FILES) tb/bedstraw_pde_tb.sv $(KIT_MODELS) > $(SIM_BUILD)/build.log
+	$(SIM_BUILD)/obj/Vbedstraw_pde_tb +test=$(TEST) +period_ns=7.04
+
+# Core latency from the completing word to the FIFO write
+LATENCY_BUILD = $(CURDIR)/build/latency
+LATENCY_LIMIT ?= 56
+
+latency:
+	mkdir -p $(LATENCY_BUILD)
+	$(VERILATOR_SIM) --top-module bpde_latency_tb -GLIMIT=$(LATENCY_LIMIT) \
+	  -Mdir $(LATENCY_BUILD)/obj $(RTL_FILES) tests/latency/bpde_latency_tb.sv $(KIT_MODELS) \
+	  > $(LATENCY_BUILD)/build.log
+	$(LATENCY_BUILD)/obj/Vbpde_latency_tb > $(LATENCY_BUILD)/latency.log; \
+	  status=$$?; cat $(LATENCY_BUILD)/latency.log; test $$status -eq 0
+	grep -Eq '^1 passed, 0 failed$$' $(LATENCY_BUILD)/latency.log
+
+# Unit testbenches
+UNITS = div solver fifo frontend deorient
+
+unit:
+	for unit in $(UNITS); do \
+	  $(MAKE) --no-print-directory -C tests/unit/$$unit BUILD=$(CURDIR)/build/unit/$$unit || exit 1; \
+	done
+
+# ============================================================================
+# Reference model and error bounds
+# ============================================================================
+
+model-test:
+	python3 -m pytest -q tests/model
+
+# The committed vectors must equal the generator's output
+VECTOR_BUILD = $(CURDIR)/build/vectors
+
+vectors-check:
+	rm -rf $(VECTOR_BUILD)
+	python3 -m model.gen_vectors --quiet --out $(VECTOR_BUILD)
+	diff -r tests/cases $(VECTOR_BUILD)
+
+# Every polynomial segment's error bound, proved by Gappa
+gappa:
+	python3 tools/poly/run_gappa.py --jobs 4
+
+# The coefficient package and model tables equal the generator's output
+coeffs-check:
+	python3 tools/poly/gen_coeffs.py --check
+
+# ============================================================================
+# Sign-off groups that need only the sources
+# ============================================================================
+
+signoff-function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff-function
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_STEPS = signoff-function model-test vectors-check coeffs-check gappa unit latency flow-ci
+
+.PHONY: ci
+
+ci:
+	tools/run_ci.sh $(CI_STEPS)

@@ -1,0 +1,83 @@
+.. ============================================================================
+.. README.rst: implementation runs and their outcomes
+.. ============================================================================
+
+===================
+Implementation Runs
+===================
+
+1. Placed design
+================
+
+Bedstraw-PDE is placed in a 4,063 x 892 um die with five SRAMs along the
+south edge (MX) and four along the north edge (R0), all pins facing the
+channel between them. The picture below shows run 05 after placement. The
+input port and coherency former are light green at the west end, the window
+slices yellow along the macros' pin edges, the deorientation unit cyan in
+the middle, the solver magenta with its divider red, and the result FIFO and
+output port dark green at the east end. Grey cells are the top level's
+transport registers and buffers.
+
+.. image:: img/placed.png
+   :width: 100%
+
+The picture was made by ``make layout-image`` from ``3_place.odb``.
+
+2. Runs
+=======
+
+Each run that decided something is listed in the following table. Timing is
+at the slow corner with scan flops, clock gates, 5% OCV and the setup
+uncertainty, with ideal clocks, as ``make timing`` reads it. Hold is the
+worst hold slack at the slow and the fast corner before any hold repair.
+No run was routed, so overflow and DRC counts are not measured yet.
+
+===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
+Run  Record                              Stage         WNS (ns)   TNS (ns)   Hold (ns)        Overflow  DRC  Cell area     Cells
+===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
+01   01_synthesis.rst                    synthesis     \-         \-         \-               \-        \-   857,160 um2   56,931 logic
+02   02_placement_slew.rst               placement     -6.383     -9,869     -0.679 / -0.283  \-        \-   not recorded  70,433 placed
+03   03_placement_repair.rst (before)    placement     -2.179     -2,400     -0.698 / -0.289  \-        \-   1,041,114     71,869 placed
+03   03_placement_repair.rst (after)     placement     -2.018     -253       -0.698 / -0.289  \-        \-   1,040,549     71,437 placed
+04   04_configuration_registers.rst      placement     -1.821     -194       -0.684 / -0.284  \-        \-   1,050,964     71,944 placed
+05   05_current_rtl.rst                  placement     -1.984     -137       -0.689 / -0.287  \-        \-   1,065,733     72,181 placed
+06   06_check_floorplan.rst              check         \-         \-         \-               \-        \-   \-            \-
+===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
+
+Cell area is the standard cells alone, with ABC's buffers at synthesis and
+with scan flops, ties and repair buffers after placement. The nine macros
+add 838,625 um2. Placed utilization rose from 52.5 % (run 03) to 53.3 %
+(run 05), against the specification's 52 %.
+
+3. Wall time
+============
+
+The following table gives the wall time of each stage of run 05 at eight
+threads (``NUM_CORES = 8``, pinned to eight cores).
+
+==========================================  ========
+Stage                                       Time
+==========================================  ========
+Synthesis (Yosys and ABC)                   530 s
+Floorplan, macros, power grid               28 s
+Global placement (3_1 to 3_3)               91 s
+Design repair (3_4)                         496 s
+Detailed placement and setup repair (3_5)   298 s
+``make check-floorplan``                    60 s
+``make signoff-early``                      43 s
+``make timing``                             15 s
+==========================================  ========
+
+Synthesis time follows the deorientation unit. An earlier version of it
+synthesized in 385 s, and one between spent more than 12 minutes in ABC on
+that unit alone.
+
+CI runs ``make flow-ci``: synthesis, floorplan and global placement, then
+the floorplan check (``CHECK_LEGAL=0``) and ``signoff run --early`` on
+``3_3_place_gp.odb``. One such run took 298 s at eight threads, with a later
+working copy of the deorientation unit that synthesized in 64 s. With run
+05's netlist the same steps take about 13 minutes.
+Design repair, detailed placement and setup repair (``make place``, another
+13 minutes) stay outside CI. On the global placement the check holds cells
+only to being placed and checks the grid without the cells, since they are
+not yet on their rows.
