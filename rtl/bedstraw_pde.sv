@@ -415,6 +415,7 @@ module bedstraw_pde #(
   bpde_result_fifo u_result_fifo (
     .clk_core      (clk_core),
     .rst_wr_n      (rst_path_sync_n),
+    .scan_en       (scan_en),
     .wr_en         (result_valid),
     .wr_data       (result),
     .credit_return (credit_return),

@@ -5,6 +5,7 @@
 module bpde_result_fifo (
   input  logic        clk_core,
   input  logic        rst_wr_n,
+  input  logic        scan_en,
   input  logic        wr_en,
   input  logic [67:0] wr_data,
   output logic        credit_return,
@@ -62,15 +63,25 @@ module bpde_result_fifo (
     end
   end
 
-  // Storage rows
+  // Storage rows, each behind its own clock gate
   logic [67:0] storage [DEPTH];
 
-  always_ff @(posedge clk_core) begin
-    for (int row = 0; row < DEPTH; row++) begin
-      if (wr_en && write_pointer.row == 5'(row)) begin
-        storage[row] <= wr_data;
-      end
+  for (genvar row = 0; row < DEPTH; row++) begin : g_row
+    logic        clk_row;
+    logic [67:0] entry;
+
+    bpde_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (wr_en && write_pointer.row == 5'(row)),
+      .test_enable (scan_en),
+      .gclk        (clk_row)
+    );
+
+    always_ff @(posedge clk_row) begin
+      entry <= wr_data;
     end
+
+    assign storage[row] = entry;
   end
 
   // Credit return: one pulse for every step of the synchronized read code

@@ -65,6 +65,7 @@ module bpde_result_fifo_tb;
   bpde_result_fifo u_fifo (
     .clk_core      (clk_core),
     .rst_wr_n      (rst_wr_n),
+    .scan_en       (1'b0),
     .wr_en         (wr_en),
     .wr_data       (wr_data),
     .credit_return (credit_return),
