@@ -36,7 +36,7 @@ module bedstraw_pde #(
   localparam int COHERENCY_LATENCY = (9 + COHERENCY_UNITS - 1) / COHERENCY_UNITS + 2;
   localparam int SLICE_LATENCY     = 5;
   localparam int TRANSPORT_LATENCY = 2;
-  localparam int DEORIENT_LATENCY  = 22;
+  localparam int DEORIENT_LATENCY  = 24;
   localparam int SOLVER_LATENCY    = 18;
   localparam int LATENCY           = IN_PORT_LATENCY + COHERENCY_LATENCY + SLICE_LATENCY
                                    + TRANSPORT_LATENCY + DEORIENT_LATENCY + SOLVER_LATENCY;

@@ -34,44 +34,156 @@ module bpde_deorient
 
   // Pixels arrive at least four cycles apart. A register loaded by a stage
   // valid bit holds its value for four cycles, and every shared multiplier
-  // serves one pixel within a window of four cycles. Operands are registered
-  // one cycle ahead of each multiply, and the adds follow in the next cycle.
+  // serves one pixel within a window of four cycles. A multiplier reduces its
+  // partial products and addend to a registered sum and carry word, and the
+  // carry-propagate add, shift and operand selection follow in the next cycle.
 
-  localparam int LAST_STAGE = 21;
+  localparam int LAST_STAGE = 23;
 
   // ==========================================================================
   // Widths
   // ==========================================================================
 
-  localparam int NORM_WIDTH   = 17;
-  localparam int NORM_FRAC    = 16;
+  localparam int NORM_WIDTH    = 17;
+  localparam int NORM_FRAC     = 16;
 
-  localparam int REC_A_WIDTH  = REC_A0_WIDTH;
-  localparam int REC_B_WIDTH  = NORM_WIDTH + 1;
-  localparam int REC_P_WIDTH  = REC_A_WIDTH + REC_B_WIDTH;
-  localparam int Q_FULL_WIDTH = REC_P_WIDTH + REC_GUARD + 1;
-  localparam int Q_SHIFT      = NORM_FRAC + REC_DATA_FRAC - Q_FRAC;
+  localparam int LINEAR_SHIFT  = REC_T_BITS - REC_GUARD;
+  localparam int LINEAR_WIDTH  = LINEAR_SHIFT + REC_Y1_WIDTH;
 
-  localparam int ATN_A_WIDTH  = ATN_Y1_WIDTH;
-  localparam int ATN_B_WIDTH  = ATN_T_BITS + 1;
-  localparam int ATN_P_WIDTH  = ATN_A_WIDTH + ATN_B_WIDTH;
-  localparam int ALPHA_WIDTH  = ATN_DATA_FRAC - 2;
-  localparam int ANGLE_FRAC   = ATN_DATA_FRAC + 1;
-  localparam int G_SHIFT      = ANGLE_FRAC - G_FRAC;
-  localparam int G_WIDTH      = G_FRAC - 2;
+  localparam int REC_A_WIDTH   = REC_Y_WIDTH;
+  localparam int REC_B_WIDTH   = NORM_WIDTH;
+  localparam int RECIP_WIDTH   = REC_Y_WIDTH - 1;
+  localparam int Q_SHIFT       = NORM_FRAC + REC_DATA_FRAC - Q_FRAC;
+  localparam int REC_WIDTH     = Q_SHIFT + Q_FRAC + 1;
 
-  localparam int SC_A_WIDTH   = SC_Y1_WIDTH;
-  localparam int SC_B_WIDTH   = SC_T_BITS + 1;
-  localparam int SC_P_WIDTH   = SC_A_WIDTH + SC_B_WIDTH;
+  localparam int ATN_A_WIDTH   = ATN_Y1_WIDTH;
+  localparam int ATN_B_WIDTH   = ATN_T_BITS;
+  localparam int ATN_SHIFT     = ATN_T_BITS - ATN_GUARD;
+  localparam int ALPHA_WIDTH   = ATN_DATA_FRAC - 2;
+  localparam int ATN_WIDTH     = ATN_T_BITS + ALPHA_WIDTH;
+  localparam int ANGLE_FRAC    = ATN_DATA_FRAC + 1;
+  localparam int G_SHIFT       = ANGLE_FRAC - G_FRAC;
+  localparam int G_WIDTH       = G_FRAC - 2;
 
-  localparam int CS_WIDTH     = SC_Y_WIDTH;
-  localparam int T12_P_WIDTH  = CS_WIDTH + 16;
-  localparam int T12_WIDTH    = T12_P_WIDTH + 1;
-  localparam int ROT_WIDTH    = CS_WIDTH;
-  localparam int ROT_P_WIDTH  = 2 * ROT_WIDTH;
-  localparam int PHI_WIDTH    = CS_FRAC + 2;
-  localparam int C_SHIFT      = 2 * SC_DATA_FRAC - CS_FRAC;
-  localparam int DIAG_WIDTH   = ROT_P_WIDTH + 2;
+  localparam int SC_A_WIDTH    = SC_Y1_WIDTH;
+  localparam int SC_B_WIDTH    = SC_T_BITS;
+  localparam int SC_SHIFT      = SC_T_BITS - SC_GUARD;
+  localparam int SC_WIDTH      = SC_T_BITS + SC_Y_WIDTH;
+
+  localparam int CS_WIDTH      = SC_Y_WIDTH;
+  localparam int T12_B_WIDTH   = 17;
+  localparam int T12_WIDTH     = SC_DATA_FRAC + 18;
+  localparam int ROT_WIDTH     = CS_WIDTH;
+  localparam int PHI_WIDTH     = CS_FRAC + 2;
+  localparam int C_SHIFT       = 2 * SC_DATA_FRAC - CS_FRAC;
+  localparam int ROT_SUM_WIDTH = C_SHIFT + PHI_WIDTH;
+  localparam int DIAG_SHIFT    = CS_FRAC + 1;
+
+  // ==========================================================================
+  // Carry-save arithmetic
+  // ==========================================================================
+
+  localparam int WORD_WIDTH = 48;
+  localparam int MAX_ROWS   = ROT_WIDTH + 3;
+
+  typedef logic [WORD_WIDTH-1:0] word_t;
+  typedef word_t                 rows_t [MAX_ROWS];
+
+  typedef struct packed {
+    word_t sum;
+    word_t carry;
+  } redundant_t;
+
+  typedef struct packed {
+    word_t generated;
+    word_t propagated;
+  } span_t;
+
+  // Partial products of a signed a and a signed or unsigned b. Each product
+  // bit of negative weight is inverted and its weight is subtracted once in
+  // row b_width, so no row is sign-extended.
+  function automatic rows_t partial_products(input word_t a, input int a_width,
+                                             input word_t b, input int b_width,
+                                             input logic b_signed);
+    rows_t rows;
+    word_t correction;
+    logic  invert;
+
+    rows = '{default: '0};
+    correction = '0;
+    for (int row = 0; row < b_width; row++) begin
+      for (int bit_index = 0; bit_index < a_width; bit_index++) begin
+        invert = (bit_index == a_width - 1) != (b_signed && row == b_width - 1);
+        rows[row][row + bit_index] = invert ^ (a[bit_index] & b[row]);
+        if (invert) begin
+          correction = correction - (word_t'(1) << (row + bit_index));
+        end
+      end
+    end
+    rows[b_width] = correction;
+    return rows;
+  endfunction
+
+  // Wallace tree of full adders down to a sum and a carry word
+  function automatic redundant_t compress(input rows_t rows_in, input int count_in);
+    rows_t rows;
+    int    count;
+    int    next;
+    word_t x;
+    word_t y;
+    word_t z;
+
+    rows = rows_in;
+    count = count_in;
+    while (count > 2) begin
+      next = 0;
+      for (int first = 0; first + 2 < count; first += 3) begin
+        x = rows[first];
+        y = rows[first + 1];
+        z = rows[first + 2];
+        rows[next] = x ^ y ^ z;
+        rows[next + 1] = ((x & y) | (x & z) | (y & z)) << 1;
+        next += 2;
+      end
+      for (int rest = count - count % 3; rest < count; rest++) begin
+        rows[next] = rows[rest];
+        next++;
+      end
+      count = next;
+    end
+    return '{sum: rows[0], carry: rows[1]};
+  endfunction
+
+  // Carry-propagate adders are Kogge-Stone trees cut after the spans of eight
+  // bits. Each adder keeps its span terms as a net, because synthesis would
+  // otherwise fold the prefix tree into a ripple chain when it maps for area.
+  function automatic span_t span_terms(input word_t x, input word_t y, input logic carry_in);
+    word_t generated;
+    word_t propagated;
+
+    generated = x & y;
+    propagated = x ^ y;
+    generated[0] = generated[0] | (propagated[0] & carry_in);
+    for (int distance = 1; distance < 8; distance *= 2) begin
+      generated = generated | (propagated & (generated << distance));
+      propagated = propagated & (propagated << distance);
+    end
+    return '{generated: generated, propagated: propagated};
+  endfunction
+
+  function automatic word_t span_add(input word_t x, input word_t y, input logic carry_in,
+                                     input span_t span);
+    word_t generated;
+    word_t propagated;
+
+    generated = span.generated;
+    propagated = span.propagated;
+    for (int distance = 8; distance < WORD_WIDTH; distance *= 2) begin
+      generated = generated | (propagated & (generated << distance));
+      propagated = propagated & (propagated << distance);
+    end
+    return x ^ y ^ {generated[WORD_WIDTH-2:0], carry_in};
+  endfunction
 
   // ==========================================================================
   // Stage valid bits
@@ -93,103 +205,192 @@ module bpde_deorient
   // Pass-through banks
   // ==========================================================================
 
-  // One bank every four stages carries the inputs that the rotation needs
+  // One bank every four stages carries what the rotation needs. The banks load
+  // on stage bits that no datapath select uses. t13 has the sign of t23_re
+  // applied from stage 4 on.
   typedef struct packed {
     logic signed [15:0] t11;
     logic signed [15:0] t23_im;
     logic signed [15:0] t12_re;
     logic signed [15:0] t12_im;
-    logic signed [15:0] t13_re;
-    logic signed [15:0] t13_im;
+    logic signed [16:0] t13_re;
+    logic signed [16:0] t13_im;
     logic signed [16:0] x;
-    logic signed [17:0] abs_y;
-    logic signed [16:0] trace;
+    logic        [16:0] abs_y;
+    logic signed [16:0] base;
     logic               swap;
     logic               negative_x;
-    logic               negative_y;
   } pass_t;
 
-  // The last bank drops the fields that are used up by stage 16
+  // The last bank drops the fields that are used up by stage 19
   typedef struct packed {
     logic signed [15:0] t11;
     logic signed [15:0] t23_im;
     logic signed [15:0] t12_im;
-    logic signed [15:0] t13_re;
-    logic signed [15:0] t13_im;
+    logic signed [16:0] t13_im;
     logic signed [16:0] x;
-    logic signed [17:0] abs_y;
-    logic signed [16:0] trace;
-    logic               negative_y;
+    logic        [16:0] abs_y;
+    logic signed [16:0] base;
   } rotate_t;
 
+  logic signed [15:0] in_t11;
+  logic signed [15:0] in_t23_im;
+  logic signed [15:0] in_t12_re;
+  logic signed [15:0] in_t12_im;
+  logic signed [15:0] in_t13_re;
+  logic signed [15:0] in_t13_im;
+
   pass_t   pass_in;
-  pass_t   pass_0;
   pass_t   pass_1;
   pass_t   pass_2;
-
-  // swap is used up at stage 11, so synthesis drops its flop in this bank
-  /* verilator lint_off UNUSEDSIGNAL */
   pass_t   pass_3;
+
+  // swap is used up at stage 13, so synthesis drops its flop in this bank
+  /* verilator lint_off UNUSEDSIGNAL */
+  pass_t   pass_4;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  rotate_t pass_4;
-
-  logic signed [15:0] last_t11;
-  logic signed [15:0] last_t23_im;
+  rotate_t pass_5;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
-      pass_0 <= pass_in;
+      in_t11 <= t11;
+      in_t23_im <= t23_im;
+      in_t12_re <= t12_re;
+      in_t12_im <= t12_im;
+      in_t13_re <= t13_re;
+      in_t13_im <= t13_im;
     end
-    if (stage[4]) begin
-      pass_1 <= pass_0;
+    if (stage[3]) begin
+      pass_1 <= pass_in;
     end
-    if (stage[8]) begin
+    if (stage[7]) begin
       pass_2 <= pass_1;
     end
-    if (stage[12]) begin
+    if (stage[11]) begin
       pass_3 <= pass_2;
     end
-    if (stage[16]) begin
-      pass_4.t11 <= pass_3.t11;
-      pass_4.t23_im <= pass_3.t23_im;
-      pass_4.t12_im <= pass_3.t12_im;
-      pass_4.t13_re <= pass_3.t13_re;
-      pass_4.t13_im <= pass_3.t13_im;
-      pass_4.x <= pass_3.x;
-      pass_4.abs_y <= pass_3.abs_y;
-      pass_4.trace <= pass_3.trace;
-      pass_4.negative_y <= pass_3.negative_y;
+    if (stage[15]) begin
+      pass_4 <= pass_3;
     end
-    if (stage[20]) begin
-      last_t11 <= pass_4.t11;
-      last_t23_im <= pass_4.t23_im;
+    if (stage[19]) begin
+      pass_5.t11 <= pass_4.t11;
+      pass_5.t23_im <= pass_4.t23_im;
+      pass_5.t12_im <= pass_4.t12_im;
+      pass_5.t13_im <= pass_4.t13_im;
+      pass_5.x <= pass_4.x;
+      pass_5.abs_y <= pass_4.abs_y;
+      pass_5.base <= pass_4.base;
     end
   end
 
   // ==========================================================================
-  // Stage 0: octant
+  // Stage 0: input registers
   // ==========================================================================
 
+  // The inputs come over long wires from the broadcast registers, so the
+  // octant logic starts from a register
+  logic signed [15:0] in_t22;
+  logic signed [15:0] in_t33;
+  logic signed [15:0] in_t23_re;
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      in_t22 <= t22;
+      in_t33 <= t33;
+      in_t23_re <= t23_re;
+    end
+  end
+
+  // ==========================================================================
+  // Stage 1: octant
+  // ==========================================================================
+
+  // x and -x are formed side by side. |y| > |x| is the sign of x - |y| or of
+  // -x - |y|, each a sum of three terms taken straight from the input
+  // registers. The term -|y| is 2 t23_re, or its complement plus one.
+  (* keep *) span_t x_span;
+  (* keep *) span_t x_negated_span;
+  (* keep *) span_t y_negated_span;
+  (* keep *) span_t x_minus_y_span;
+  (* keep *) span_t x_negated_minus_y_span;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  word_t              x_word;
+  word_t              x_negated_word;
+  word_t              y_negated_word;
+  word_t              x_minus_y_word;
+  word_t              x_negated_minus_y_word;
+  redundant_t         x_minus_y_tree;
+  redundant_t         x_negated_minus_y_tree;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic        [16:0] t22_wide;
+  logic        [16:0] t33_wide;
+  logic        [16:0] t22_inverted;
+  logic        [16:0] t33_inverted;
+  logic        [15:0] t23_re_inverted;
+  logic        [17:0] y_term;
+  logic               y_positive;
+  rows_t              x_minus_y_rows;
+  rows_t              x_negated_minus_y_rows;
   logic signed [16:0] x;
-  logic signed [15:0] x_negated;
   logic        [15:0] abs_x;
-  logic        [16:0] abs_y;
   logic        [15:0] abs_t23_re;
+  logic        [16:0] abs_y;
   logic               swap;
-  logic        [16:0] major;
-  logic        [15:0] minor;
   logic        [16:0] either;
   logic        [4:0]  shift;
 
-  assign x = 17'(t22) - 17'(t33);
-  assign x_negated = t33 - t22;
-  assign abs_x = x[16] ? x_negated : x[15:0];
-  assign abs_t23_re = t23_re[15] ? 16'(-t23_re) : t23_re;
+  assign t22_wide = 17'(in_t22);
+  assign t33_wide = 17'(in_t33);
+  assign t22_inverted = ~t22_wide;
+  assign t33_inverted = ~t33_wide;
+  assign t23_re_inverted = ~in_t23_re;
+
+  assign x_span = span_terms(word_t'(t22_wide), word_t'(t33_inverted), 1'b1);
+  assign x_word = span_add(word_t'(t22_wide), word_t'(t33_inverted), 1'b1, x_span);
+  assign x_negated_span = span_terms(word_t'(t33_wide), word_t'(t22_inverted), 1'b1);
+  assign x_negated_word = span_add(word_t'(t33_wide), word_t'(t22_inverted), 1'b1, x_negated_span);
+  assign y_negated_span = span_terms(word_t'(t23_re_inverted), '0, 1'b1);
+  assign y_negated_word = span_add(word_t'(t23_re_inverted), '0, 1'b1, y_negated_span);
+
+  assign x = x_word[16:0];
+  assign abs_x = x[16] ? x_negated_word[15:0] : x_word[15:0];
+  assign abs_t23_re = in_t23_re[15] ? y_negated_word[15:0] : in_t23_re;
   assign abs_y = {abs_t23_re, 1'b0};
-  assign swap = abs_y > 17'(abs_x);
-  assign major = swap ? abs_y : 17'(abs_x);
-  assign minor = swap ? abs_x : abs_y[15:0];
+
+  // Each three-term sum carries two ones: the carry-in and the spare low bit
+  // of the carry word, which holds the one of -|y| when t23_re >= 0
+  assign y_positive = !in_t23_re[15];
+  assign y_term = {in_t23_re[15], in_t23_re, 1'b0} ^ {18{y_positive}};
+
+  always_comb begin
+    x_minus_y_rows = '{default: '0};
+    x_minus_y_rows[0] = word_t'({t22_wide[16], t22_wide});
+    x_minus_y_rows[1] = word_t'({t33_inverted[16], t33_inverted});
+    x_minus_y_rows[2] = word_t'(y_term);
+    x_minus_y_tree = compress(x_minus_y_rows, 3);
+    x_minus_y_tree.carry[0] = y_positive;
+
+    x_negated_minus_y_rows = '{default: '0};
+    x_negated_minus_y_rows[0] = word_t'({t33_wide[16], t33_wide});
+    x_negated_minus_y_rows[1] = word_t'({t22_inverted[16], t22_inverted});
+    x_negated_minus_y_rows[2] = word_t'(y_term);
+    x_negated_minus_y_tree = compress(x_negated_minus_y_rows, 3);
+    x_negated_minus_y_tree.carry[0] = y_positive;
+  end
+
+  assign x_minus_y_span = span_terms(word_t'(x_minus_y_tree.sum[17:0]),
+                                     word_t'(x_minus_y_tree.carry[17:0]), 1'b1);
+  assign x_minus_y_word = span_add(word_t'(x_minus_y_tree.sum[17:0]),
+                                   word_t'(x_minus_y_tree.carry[17:0]), 1'b1, x_minus_y_span);
+  assign x_negated_minus_y_span = span_terms(word_t'(x_negated_minus_y_tree.sum[17:0]),
+                                             word_t'(x_negated_minus_y_tree.carry[17:0]), 1'b1);
+  assign x_negated_minus_y_word = span_add(word_t'(x_negated_minus_y_tree.sum[17:0]),
+                                           word_t'(x_negated_minus_y_tree.carry[17:0]), 1'b1,
+                                           x_negated_minus_y_span);
+  assign swap = x[16] ? x_negated_minus_y_word[17] : x_minus_y_word[17];
 
   // The leading one of |x| | |y| is that of the major operand
   assign either = abs_y | 17'(abs_x);
@@ -203,256 +404,312 @@ module bpde_deorient
     end
   end
 
-  assign pass_in.t11 = t11;
-  assign pass_in.t23_im = t23_im;
-  assign pass_in.t12_re = t12_re;
-  assign pass_in.t12_im = t12_im;
-  assign pass_in.t13_re = t13_re;
-  assign pass_in.t13_im = t13_im;
-  assign pass_in.x = x;
-  assign pass_in.abs_y = $signed({1'b0, abs_y});
-  assign pass_in.trace = 17'(t22) + 17'(t33);
-  assign pass_in.swap = swap;
-  assign pass_in.negative_x = x[16];
-  assign pass_in.negative_y = t23_re[15];
+  logic        [15:0] abs_x_q;
+  logic        [16:0] abs_y_q;
+  logic               swap_q;
+  logic        [4:0]  shift_q;
+  logic signed [16:0] x_q;
+  logic signed [16:0] base_q;
 
-  logic [16:0] major_q;
-  logic [15:0] minor_q;
-  logic [4:0]  shift_q;
-
+  // base is t22 + t33 + 1, so that the diagonal sum starts from base << 20
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      major_q <= major;
-      minor_q <= minor;
+    if (stage[1]) begin
+      abs_x_q <= abs_x;
+      abs_y_q <= abs_y;
+      swap_q <= swap;
       shift_q <= shift;
+      x_q <= x;
+      base_q <= in_t22 + in_t33 + 17'sd1;
     end
   end
 
+  // t13 takes the sign of t23_re on its way into the first bank
+  assign pass_in.t11 = in_t11;
+  assign pass_in.t23_im = in_t23_im;
+  assign pass_in.t12_re = in_t12_re;
+  assign pass_in.t12_im = in_t12_im;
+  assign pass_in.t13_re = in_t23_re[15] ? -17'(in_t13_re) : 17'(in_t13_re);
+  assign pass_in.t13_im = in_t23_re[15] ? -17'(in_t13_im) : 17'(in_t13_im);
+  assign pass_in.x = x_q;
+  assign pass_in.abs_y = abs_y_q;
+  assign pass_in.base = base_q;
+  assign pass_in.swap = swap_q;
+  assign pass_in.negative_x = x_q[16];
+
   // ==========================================================================
-  // Stage 1: normalization and reciprocal table
+  // Stage 2: normalization and reciprocal table
   // ==========================================================================
 
   // The leading one of the normalized major operand is implied
+  logic [16:0]                         major;
+  logic [15:0]                         minor;
   logic [NORM_FRAC-1:0]                major_fraction;
   logic [NORM_WIDTH-1:0]               minor_norm;
   logic [REC_INDEX_BITS-1:0]           rec_index;
   logic [REC_T_BITS-1:0]               rec_t;
 
-  assign major_fraction = NORM_FRAC'(major_q << shift_q);
-  assign minor_norm = NORM_WIDTH'(minor_q) << shift_q;
+  assign major = swap_q ? abs_y_q : 17'(abs_x_q);
+  assign minor = swap_q ? abs_x_q : abs_y_q[15:0];
+  assign major_fraction = NORM_FRAC'(major << shift_q);
+  assign minor_norm = NORM_WIDTH'(minor) << shift_q;
   assign rec_index = major_fraction[NORM_FRAC-1 -: REC_INDEX_BITS];
   assign rec_t = major_fraction[REC_T_BITS-1:0];
 
+  logic signed [REC_A2_WIDTH-1:0]      linear_a;
+  logic [REC_T_BITS-1:0]               linear_b;
+  logic signed [REC_A1_WIDTH-1:0]      linear_addend;
   logic [NORM_WIDTH-1:0]               minor_norm_q;
   logic [REC_T_BITS-1:0]               rec_t_q;
-  logic signed [REC_A1_WIDTH-1:0]      rec_a1_q;
   logic signed [REC_A0_WIDTH-1:0]      rec_a0_q;
 
   always_ff @(posedge clk) begin
-    if (stage[1]) begin
+    if (stage[2]) begin
+      linear_a <= recip_a2(rec_index);
+      linear_b <= rec_t;
+      linear_addend <= recip_a1(rec_index);
       minor_norm_q <= minor_norm;
       rec_t_q <= rec_t;
-      rec_a1_q <= recip_a1(rec_index);
       rec_a0_q <= recip_a0(rec_index);
     end
   end
 
   // ==========================================================================
-  // Stages 2 to 6: reciprocal and quotient (multiplier U1)
+  // Stages 3 and 4: reciprocal linear term (multiplier U0)
   // ==========================================================================
 
-  // Cycle 2: a2 t. Cycle 3: minor a0. Cycle 4: y1 t. Cycle 5: minor times the
-  // truncated y1 t, taken straight from the product register. The quotient is
-  // minor (y1 t + a0) without forming the reciprocal itself.
-
-  logic signed [REC_A_WIDTH-1:0]       rec_a;
-  logic signed [REC_B_WIDTH-1:0]       rec_b;
-  logic signed [REC_B_WIDTH-1:0]       rec_b_used;
-  logic signed [REC_P_WIDTH-1:0]       rec_product;
-  logic signed [REC_P_WIDTH-1:0]       rec_minor_a0;
+  // Cycle 3: a2 t + a1, aligned so that y1 is the sum shifted right. The
+  // quotient chain needs three dependent products, which one multiplier
+  // cannot serve every four cycles, so this short product has its own.
+  rows_t                               linear_rows;
+  redundant_t                          linear_tree;
+  logic [LINEAR_WIDTH-1:0]             linear_sum;
+  logic [LINEAR_WIDTH-1:0]             linear_carry;
+  (* keep *) span_t                    linear_span;
   logic signed [REC_Y1_WIDTH-1:0]      rec_y1;
-  logic signed [REC_Y1_WIDTH-1:0]      rec_step;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [REC_P_WIDTH-1:0]       rec_y1_full;
+  word_t                               linear_total;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign rec_y1_full = (rec_product >>> (REC_T_BITS - REC_GUARD))
-                     + (REC_P_WIDTH'(rec_a1_q) <<< REC_GUARD);
-  assign rec_y1 = rec_y1_full[REC_Y1_WIDTH-1:0];
-  assign rec_step = REC_Y1_WIDTH'(rec_product >>> REC_T_BITS);
-  assign rec_b_used = stage[5] ? REC_B_WIDTH'(rec_step) : rec_b;
+  always_comb begin
+    linear_rows = partial_products(word_t'(linear_a), REC_A2_WIDTH,
+                                   word_t'(linear_b), REC_T_BITS, 1'b0);
+    linear_rows[REC_T_BITS + 1] = word_t'(linear_addend) << REC_T_BITS;
+    linear_tree = compress(linear_rows, REC_T_BITS + 2);
+  end
 
   always_ff @(posedge clk) begin
-    if (stage[1]) begin
-      rec_a <= REC_A_WIDTH'(recip_a2(rec_index));
-    end else if (stage[2]) begin
-      rec_a <= rec_a0_q;
-    end else if (stage[3]) begin
-      rec_a <= REC_A_WIDTH'(rec_y1);
-    end else begin
-      rec_a <= REC_A_WIDTH'($signed({1'b0, minor_norm_q}));
-    end
+    linear_sum <= linear_tree.sum[LINEAR_WIDTH-1:0];
+    linear_carry <= linear_tree.carry[LINEAR_WIDTH-1:0];
+  end
 
-    if (stage[1]) begin
-      rec_b <= REC_B_WIDTH'(rec_t);
-    end else if (stage[3]) begin
-      rec_b <= REC_B_WIDTH'(rec_t_q);
-    end else begin
-      rec_b <= REC_B_WIDTH'(minor_norm_q);
-    end
+  assign linear_span = span_terms(word_t'(linear_sum), word_t'(linear_carry), 1'b0);
+  assign linear_total = span_add(word_t'(linear_sum), word_t'(linear_carry), 1'b0, linear_span);
+  assign rec_y1 = linear_total[LINEAR_WIDTH-1:LINEAR_SHIFT];
 
-    rec_product <= REC_P_WIDTH'(rec_a) * REC_P_WIDTH'(rec_b_used);
+  // ==========================================================================
+  // Stages 5 to 8: reciprocal and quotient (multiplier U1)
+  // ==========================================================================
 
+  // Cycle 5: y1 t + a0, so the shifted sum is the reciprocal itself.
+  // Cycle 7: minor times the reciprocal. This equals minor (y1 t >> 11) plus
+  // minor a0 << 2, the quotient sum of the model, in one product.
+  logic signed [REC_A_WIDTH-1:0]       rec_a;
+  logic [REC_B_WIDTH-1:0]              rec_b;
+  logic signed [REC_A0_WIDTH-1:0]      rec_addend;
+  rows_t                               rec_rows;
+  redundant_t                          rec_tree;
+  logic [REC_WIDTH-1:0]                rec_sum;
+  logic [REC_WIDTH-1:0]                rec_carry;
+  (* keep *) span_t                    rec_span;
+  logic [RECIP_WIDTH-1:0]              recip;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  word_t                               rec_total;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    rec_rows = partial_products(word_t'(rec_a), REC_A_WIDTH, word_t'(rec_b), REC_B_WIDTH, 1'b0);
+    rec_rows[REC_B_WIDTH + 1] = word_t'(rec_addend) << (REC_GUARD + REC_T_BITS);
+    rec_tree = compress(rec_rows, REC_B_WIDTH + 2);
+  end
+
+  assign rec_span = span_terms(word_t'(rec_sum), word_t'(rec_carry), 1'b0);
+  assign rec_total = span_add(word_t'(rec_sum), word_t'(rec_carry), 1'b0, rec_span);
+  assign recip = rec_total[REC_T_BITS +: RECIP_WIDTH];
+
+  always_ff @(posedge clk) begin
     if (stage[4]) begin
-      rec_minor_a0 <= rec_product;
+      rec_a <= REC_A_WIDTH'(rec_y1);
+      rec_b <= REC_B_WIDTH'(rec_t_q);
+      rec_addend <= rec_a0_q;
+    end else begin
+      rec_a <= REC_A_WIDTH'(recip);
+      rec_b <= minor_norm_q;
+      rec_addend <= '0;
     end
+
+    rec_sum <= rec_tree.sum[REC_WIDTH-1:0];
+    rec_carry <= rec_tree.carry[REC_WIDTH-1:0];
   end
 
   // ==========================================================================
-  // Stage 6: quotient and arctangent table
+  // Stage 8: quotient and arctangent table
   // ==========================================================================
 
-  logic signed [Q_FULL_WIDTH-1:0]      q_full;
   logic                                q_overflow;
   logic [Q_FRAC-1:0]                   q;
   logic [ATN_INDEX_BITS-1:0]           atn_index;
   logic [ATN_T_BITS-1:0]               atn_t;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [Q_FULL_WIDTH-1:0]      q_shifted;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  assign q_full = Q_FULL_WIDTH'(rec_product) + (Q_FULL_WIDTH'(rec_minor_a0) <<< REC_GUARD);
-  assign q_shifted = q_full >>> Q_SHIFT;
-  assign q_overflow = |q_shifted[Q_FULL_WIDTH-1:Q_FRAC];
-  assign q = q_overflow ? '1 : q_shifted[Q_FRAC-1:0];
+  assign q_overflow = rec_total[REC_WIDTH-1];
+  assign q = q_overflow ? '1 : rec_total[Q_SHIFT +: Q_FRAC];
   assign atn_index = q[Q_FRAC-1 -: ATN_INDEX_BITS];
   assign atn_t = q[ATN_T_BITS-1:0];
 
   // ==========================================================================
-  // Stages 7 to 10: arctangent (multiplier U2)
+  // Stages 9 to 12: arctangent (multiplier U2)
   // ==========================================================================
 
-  logic signed [ATN_A1_WIDTH-1:0]      atn_a1_q;
-  logic signed [ATN_A0_WIDTH-1:0]      atn_a0_q;
+  // Cycle 9: a2 t + a1. Cycle 11: y1 t + a0. The addend register holds a1,
+  // or a0 doubled, so that both share one alignment.
   logic signed [ATN_A_WIDTH-1:0]       atn_a;
-  logic signed [ATN_B_WIDTH-1:0]       atn_b;
-  logic signed [ATN_P_WIDTH-1:0]       atn_product;
+  logic [ATN_B_WIDTH-1:0]              atn_b;
+  logic signed [ATN_A0_WIDTH:0]        atn_addend;
+  logic signed [ATN_A0_WIDTH-1:0]      atn_a0_q;
+  rows_t                               atn_rows;
+  redundant_t                          atn_tree;
+  logic [ATN_WIDTH-1:0]                atn_sum;
+  logic [ATN_WIDTH-1:0]                atn_carry;
+  (* keep *) span_t                    atn_span;
   logic signed [ATN_Y1_WIDTH-1:0]      atn_y1;
-  logic signed [ATN_Y_WIDTH-1:0]       alpha;
   logic [ALPHA_WIDTH-1:0]              alpha_q;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [ATN_P_WIDTH-1:0]       atn_y1_full;
-  logic signed [ATN_P_WIDTH-1:0]       alpha_full;
+  word_t                               atn_total;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign atn_y1_full = (atn_product >>> (ATN_T_BITS - ATN_GUARD))
-                     + (ATN_P_WIDTH'(atn_a1_q) <<< ATN_GUARD);
-  assign atn_y1 = atn_y1_full[ATN_Y1_WIDTH-1:0];
-  assign alpha_full = (atn_product >>> ATN_T_BITS) + (ATN_P_WIDTH'(atn_a0_q) <<< ATN_GUARD);
-  assign alpha = alpha_full[ATN_Y_WIDTH-1:0];
+  always_comb begin
+    atn_rows = partial_products(word_t'(atn_a), ATN_A_WIDTH, word_t'(atn_b), ATN_B_WIDTH, 1'b0);
+    atn_rows[ATN_B_WIDTH + 1] = word_t'(atn_addend) << ATN_T_BITS;
+    atn_tree = compress(atn_rows, ATN_B_WIDTH + 2);
+  end
+
+  assign atn_span = span_terms(word_t'(atn_sum), word_t'(atn_carry), 1'b0);
+  assign atn_total = span_add(word_t'(atn_sum), word_t'(atn_carry), 1'b0, atn_span);
+  assign atn_y1 = atn_total[ATN_SHIFT +: ATN_Y1_WIDTH];
 
   always_ff @(posedge clk) begin
-    if (stage[6]) begin
-      atn_a1_q <= atan_a1(atn_index);
+    if (stage[8]) begin
+      atn_b <= atn_t;
       atn_a0_q <= atan_a0(atn_index);
-      atn_b <= ATN_B_WIDTH'(atn_t);
-      atn_a <= ATN_A_WIDTH'(atan_a2(atn_index));
-    end else begin
-      atn_a <= atn_y1;
     end
 
-    atn_product <= ATN_P_WIDTH'(atn_a) * ATN_P_WIDTH'(atn_b);
+    if (stage[8]) begin
+      atn_a <= ATN_A_WIDTH'(atan_a2(atn_index));
+      atn_addend <= (ATN_A0_WIDTH+1)'(atan_a1(atn_index));
+    end else begin
+      atn_a <= atn_y1;
+      atn_addend <= {atn_a0_q, 1'b0};
+    end
+
+    atn_sum <= atn_tree.sum[ATN_WIDTH-1:0];
+    atn_carry <= atn_tree.carry[ATN_WIDTH-1:0];
 
     // The coefficient generator checks that alpha stays within [0, 1/8 turn]
     // for every q, so no clamp is needed
-    if (stage[10]) begin
-      alpha_q <= alpha[ALPHA_WIDTH-1:0];
+    if (stage[12]) begin
+      alpha_q <= atn_total[ATN_T_BITS +: ALPHA_WIDTH];
     end
   end
 
   // ==========================================================================
-  // Stage 11: half angle and sine/cosine table
+  // Stage 13: half angle and sine/cosine table
   // ==========================================================================
 
   // g = alpha / 2, or 1/8 - alpha / 2 when |y| > |x|
-  logic [ALPHA_WIDTH:0]                g_full;
+  (* keep *) span_t                    g_span;
+  logic [ALPHA_WIDTH:0]                g_addend;
   logic [G_WIDTH-1:0]                  g;
   logic [SC_INDEX_BITS-1:0]            sc_index;
   logic [SC_T_BITS-1:0]                sc_t;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [ALPHA_WIDTH:0]                g_shifted;
+  word_t                               g_full;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign g_full = pass_2.swap ? (ALPHA_WIDTH+1)'(1 << (ANGLE_FRAC - 3)) - (ALPHA_WIDTH+1)'(alpha_q)
-                              : (ALPHA_WIDTH+1)'(alpha_q);
-  assign g_shifted = g_full >> G_SHIFT;
-  assign g = g_shifted[G_WIDTH-1:0];
+  assign g_addend = {1'b0, alpha_q} ^ {(ALPHA_WIDTH+1){pass_3.swap}};
+  assign g_span = span_terms(word_t'({pass_3.swap, ALPHA_WIDTH'(0)}), word_t'(g_addend),
+                             pass_3.swap);
+  assign g_full = span_add(word_t'({pass_3.swap, ALPHA_WIDTH'(0)}), word_t'(g_addend),
+                           pass_3.swap, g_span);
+  assign g = g_full[G_SHIFT +: G_WIDTH];
   assign sc_index = SC_INDEX_BITS'(g >> SC_T_BITS);
   assign sc_t = g[SC_T_BITS-1:0];
 
   // ==========================================================================
-  // Stages 12 to 16: sine and cosine (multiplier U3)
+  // Stages 14 to 18: sine and cosine (multiplier U3)
   // ==========================================================================
 
-  // Cycle 12: sine a2 t. 13: cosine a2 t. 14: sine y1 t. 15: cosine y1 t.
-  logic signed [SC_A1_WIDTH-1:0]       sin_a1_q;
-  logic signed [SC_A0_WIDTH-1:0]       sin_a0_q;
+  // Cycle 14: sine a2 t + a1. 15: cosine a2 t + a1. 16: sine y1 t + a0.
+  // 17: cosine y1 t + a0.
   logic signed [SC_A2_WIDTH-1:0]       cos_a2_q;
   logic signed [SC_A1_WIDTH-1:0]       cos_a1_q;
+  logic signed [SC_A0_WIDTH-1:0]       sin_a0_q;
   logic signed [SC_A0_WIDTH-1:0]       cos_a0_q;
   logic signed [SC_A_WIDTH-1:0]        sc_a;
-  logic signed [SC_B_WIDTH-1:0]        sc_b;
-  logic signed [SC_P_WIDTH-1:0]        sc_product;
-  logic signed [SC_P_WIDTH-1:0]        sc_addend;
-  logic signed [SC_P_WIDTH-1:0]        sc_shifted;
-  logic signed [SC_Y_WIDTH-1:0]        sc_sum;
+  logic [SC_B_WIDTH-1:0]               sc_b;
+  logic signed [SC_A0_WIDTH-1:0]       sc_addend;
+  rows_t                               sc_rows;
+  redundant_t                          sc_tree;
+  logic [SC_WIDTH-1:0]                 sc_sum;
+  logic [SC_WIDTH-1:0]                 sc_carry;
+  (* keep *) span_t                    sc_span;
+  logic signed [SC_Y_WIDTH-1:0]        sc_y;
   logic signed [SC_Y_WIDTH-1:0]        sin_q;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [SC_P_WIDTH-1:0]        sc_sum_full;
+  word_t                               sc_total;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign sc_shifted = (stage[15] || stage[16]) ? (sc_product >>> SC_T_BITS)
-                                                : (sc_product >>> (SC_T_BITS - SC_GUARD));
-  assign sc_sum_full = sc_shifted + sc_addend;
-  assign sc_sum = sc_sum_full[SC_Y_WIDTH-1:0];
+  always_comb begin
+    sc_rows = partial_products(word_t'(sc_a), SC_A_WIDTH, word_t'(sc_b), SC_B_WIDTH, 1'b0);
+    sc_rows[SC_B_WIDTH + 1] = word_t'(sc_addend) << SC_SHIFT;
+    sc_tree = compress(sc_rows, SC_B_WIDTH + 2);
+  end
+
+  assign sc_span = span_terms(word_t'(sc_sum), word_t'(sc_carry), 1'b0);
+  assign sc_total = span_add(word_t'(sc_sum), word_t'(sc_carry), 1'b0, sc_span);
+  assign sc_y = sc_total[SC_T_BITS +: SC_Y_WIDTH];
 
   always_ff @(posedge clk) begin
-    if (stage[11]) begin
-      sin_a1_q <= sin_a1(sc_index);
-      sin_a0_q <= sin_a0(sc_index);
+    if (stage[13]) begin
       cos_a2_q <= cos_a2(sc_index);
       cos_a1_q <= cos_a1(sc_index);
+      sin_a0_q <= sin_a0(sc_index);
       cos_a0_q <= cos_a0(sc_index);
-      sc_b <= SC_B_WIDTH'(sc_t);
+      sc_b <= sc_t;
     end
 
-    if (stage[11]) begin
+    if (stage[13]) begin
       sc_a <= SC_A_WIDTH'(sin_a2(sc_index));
-    end else if (stage[12]) begin
-      sc_a <= SC_A_WIDTH'(cos_a2_q);
-    end else begin
-      sc_a <= SC_A_WIDTH'(sc_sum);
-    end
-
-    if (stage[12]) begin
-      sc_addend <= SC_P_WIDTH'(sin_a1_q) <<< SC_GUARD;
-    end else if (stage[13]) begin
-      sc_addend <= SC_P_WIDTH'(cos_a1_q) <<< SC_GUARD;
+      sc_addend <= SC_A0_WIDTH'(sin_a1(sc_index));
     end else if (stage[14]) begin
-      sc_addend <= SC_P_WIDTH'(sin_a0_q) <<< SC_GUARD;
+      sc_a <= SC_A_WIDTH'(cos_a2_q);
+      sc_addend <= SC_A0_WIDTH'(cos_a1_q);
+    end else if (stage[15]) begin
+      sc_a <= SC_A_WIDTH'(sc_y);
+      sc_addend <= sin_a0_q;
     end else begin
-      sc_addend <= SC_P_WIDTH'(cos_a0_q) <<< SC_GUARD;
+      sc_a <= SC_A_WIDTH'(sc_y);
+      sc_addend <= cos_a0_q;
     end
 
-    sc_product <= SC_P_WIDTH'(sc_a) * SC_P_WIDTH'(sc_b);
+    sc_sum <= sc_tree.sum[SC_WIDTH-1:0];
+    sc_carry <= sc_tree.carry[SC_WIDTH-1:0];
 
-    if (stage[15]) begin
-      sin_q <= sc_sum;
+    if (stage[17]) begin
+      sin_q <= sc_y;
     end
   end
 
@@ -462,127 +719,182 @@ module bpde_deorient
   logic signed [CS_WIDTH-1:0]          c_q;
   logic signed [CS_WIDTH-1:0]          s_q;
 
-  assign c = pass_3.negative_x ? sin_q : sc_sum;
-  assign s = pass_3.negative_x ? sc_sum : sin_q;
+  assign c = pass_4.negative_x ? sin_q : sc_y;
+  assign s = pass_4.negative_x ? sc_y : sin_q;
 
   always_ff @(posedge clk) begin
-    if (stage[16]) begin
+    if (stage[18]) begin
       c_q <= c;
       s_q <= s;
     end
   end
 
   // ==========================================================================
-  // Stages 17 to 21: off-diagonal rotation (multiplier R1)
+  // Stages 19 to 23: off-diagonal rotation (multiplier R1)
   // ==========================================================================
 
-  // Cycles 17 to 20: c t12_re, s t13_re, c t12_im, s t13_im
+  // Cycle 19: c t12_re plus one half. 20: s t13_re plus the first sum.
+  // Cycles 21 and 22 do the same for the imaginary parts.
   logic signed [CS_WIDTH-1:0]          t12_a;
-  logic signed [15:0]                  t12_b;
-  logic signed [T12_P_WIDTH-1:0]       t12_product;
-  logic signed [T12_WIDTH-1:0]         t12_partial;
-  logic signed [T12_WIDTH-1:0]         t12_total;
-  logic                                t12_subtract;
+  logic signed [T12_B_WIDTH-1:0]       t12_b;
+  logic                                t12_accumulate;
+  rows_t                               t12_rows;
+  redundant_t                          t12_tree;
+  logic [T12_WIDTH-1:0]                t12_sum;
+  logic [T12_WIDTH-1:0]                t12_carry;
+  (* keep *) span_t                    t12_span;
   logic signed [17:0]                  t12_rounded;
   logic signed [17:0]                  t12_re_q;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [T12_WIDTH-1:0]         t12_shifted;
+  word_t                               t12_total;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign t12_total = t12_subtract ? t12_partial - T12_WIDTH'(t12_product)
-                                  : t12_partial + T12_WIDTH'(t12_product);
-  assign t12_shifted = t12_total >>> SC_DATA_FRAC;
-  assign t12_rounded = t12_shifted[17:0];
+  always_comb begin
+    t12_rows = partial_products(word_t'(t12_a), CS_WIDTH, word_t'(t12_b), T12_B_WIDTH, 1'b1);
+    t12_rows[T12_B_WIDTH + 1] = t12_accumulate ? word_t'(t12_sum)
+                                               : word_t'(1) << (SC_DATA_FRAC - 1);
+    t12_rows[T12_B_WIDTH + 2] = t12_accumulate ? word_t'(t12_carry) : '0;
+    t12_tree = compress(t12_rows, T12_B_WIDTH + 3);
+  end
+
+  assign t12_span = span_terms(word_t'(t12_sum), word_t'(t12_carry), 1'b0);
+  assign t12_total = span_add(word_t'(t12_sum), word_t'(t12_carry), 1'b0, t12_span);
+  assign t12_rounded = t12_total[SC_DATA_FRAC +: 18];
 
   always_ff @(posedge clk) begin
-    if (stage[16]) begin
+    if (stage[18]) begin
       t12_a <= c;
-      t12_b <= pass_3.t12_re;
-    end else if (stage[17]) begin
+      t12_b <= T12_B_WIDTH'(pass_4.t12_re);
+    end else if (stage[19]) begin
       t12_a <= s_q;
       t12_b <= pass_4.t13_re;
-    end else if (stage[18]) begin
+    end else if (stage[20]) begin
       t12_a <= c_q;
-      t12_b <= pass_4.t12_im;
+      t12_b <= T12_B_WIDTH'(pass_5.t12_im);
     end else begin
       t12_a <= s_q;
-      t12_b <= pass_4.t13_im;
+      t12_b <= pass_5.t13_im;
     end
 
-    t12_product <= T12_P_WIDTH'(t12_a) * T12_P_WIDTH'(t12_b);
-    t12_partial <= T12_WIDTH'(t12_product) + T12_WIDTH'(1 << (SC_DATA_FRAC - 1));
+    // A select register of its own keeps the feedback rows off the valid chain
+    t12_accumulate <= stage[19] || stage[21];
+    t12_sum <= t12_tree.sum[T12_WIDTH-1:0];
+    t12_carry <= t12_tree.carry[T12_WIDTH-1:0];
 
-    // Loaded at stage 18, so the flag holds for this pixel until cycle 22
-    if (stage[18]) begin
-      t12_subtract <= pass_4.negative_y;
-    end
-
-    if (stage[19]) begin
+    if (stage[21]) begin
       t12_re_q <= t12_rounded;
     end
   end
 
   // ==========================================================================
-  // Stages 17 to 21: diagonal rotation (multiplier R2)
+  // Stages 19 to 23: diagonal rotation (multiplier R2)
   // ==========================================================================
 
-  // Cycle 17: (c + s)(c - s). 18: c s. 19: C x. 20: S |y|.
-  // t33r is the trace less t22r, so the pair rounds together.
+  // Cycle 19: c s. 20: (c + s)(c - s). 21: S |y| plus the base. 22: C x plus
+  // the previous sum. t33r is the trace less t22r, so it comes from the
+  // complement of the same sum and the pair rounds together.
+  (* keep *) span_t                    rot_plus_span;
+  (* keep *) span_t                    rot_minus_span;
+  (* keep *) span_t                    rot_span;
+  (* keep *) span_t                    t33_span;
+  logic [ROT_WIDTH-1:0]                s_inverted;
   logic signed [ROT_WIDTH-1:0]         rot_a;
   logic signed [ROT_WIDTH-1:0]         rot_b;
-  logic signed [ROT_P_WIDTH-1:0]       rot_product;
+  logic [ROT_SUM_WIDTH-1:0]            rot_addend;
+  logic                                rot_accumulate;
+  rows_t                               rot_rows;
+  redundant_t                          rot_tree;
+  logic [ROT_SUM_WIDTH-1:0]            rot_sum;
+  logic [ROT_SUM_WIDTH-1:0]            rot_carry;
+  word_t                               t33_sum;
+  word_t                               t33_carry;
   logic signed [PHI_WIDTH-1:0]         cos_phi;
   logic signed [PHI_WIDTH-1:0]         sin_phi;
-  logic signed [DIAG_WIDTH-1:0]        diag_base;
-  logic signed [DIAG_WIDTH-1:0]        t22_partial;
-  logic signed [DIAG_WIDTH-1:0]        t33_partial;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [ROT_P_WIDTH-1:0]       cos_phi_full;
-  logic signed [ROT_P_WIDTH-1:0]       sin_phi_full;
-  logic signed [DIAG_WIDTH-1:0]        t22_total;
-  logic signed [DIAG_WIDTH-1:0]        t33_total;
+  word_t                               rot_plus;
+  word_t                               rot_minus;
+  word_t                               rot_total;
+  word_t                               t33_total;
+  word_t                               base_row;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign cos_phi_full = rot_product >>> C_SHIFT;
-  assign sin_phi_full = rot_product >>> (C_SHIFT - 1);
-  assign cos_phi = cos_phi_full[PHI_WIDTH-1:0];
-  assign sin_phi = sin_phi_full[PHI_WIDTH-1:0];
-  assign diag_base = (DIAG_WIDTH'(pass_4.trace) <<< CS_FRAC) + DIAG_WIDTH'(1 << CS_FRAC);
-  assign t22_total = (t22_partial + DIAG_WIDTH'(rot_product)) >>> (CS_FRAC + 1);
-  assign t33_total = (t33_partial - DIAG_WIDTH'(rot_product)) >>> (CS_FRAC + 1);
+  assign rot_plus_span = span_terms(word_t'(unsigned'(c_q)), word_t'(unsigned'(s_q)), 1'b0);
+  assign rot_plus = span_add(word_t'(unsigned'(c_q)), word_t'(unsigned'(s_q)), 1'b0,
+                             rot_plus_span);
+  assign s_inverted = ~s_q;
+  assign rot_minus_span = span_terms(word_t'(unsigned'(c_q)), word_t'(s_inverted), 1'b1);
+  assign rot_minus = span_add(word_t'(unsigned'(c_q)), word_t'(s_inverted), 1'b1,
+                              rot_minus_span);
+
+  assign base_row = word_t'(pass_5.base) << CS_FRAC;
+
+  always_comb begin
+    rot_rows = partial_products(word_t'(rot_a), ROT_WIDTH, word_t'(rot_b), ROT_WIDTH, 1'b1);
+    rot_rows[ROT_WIDTH + 1] = word_t'(rot_addend)
+                            | (word_t'(rot_sum) & {WORD_WIDTH{rot_accumulate}});
+    rot_rows[ROT_WIDTH + 2] = word_t'(rot_carry) & {WORD_WIDTH{rot_accumulate}};
+    rot_tree = compress(rot_rows, ROT_WIDTH + 3);
+  end
+
+  assign rot_span = span_terms(word_t'(rot_sum), word_t'(rot_carry), 1'b0);
+  assign rot_total = span_add(word_t'(rot_sum), word_t'(rot_carry), 1'b0, rot_span);
+  assign sin_phi = rot_total[C_SHIFT - 1 +: PHI_WIDTH];
+  assign cos_phi = rot_total[C_SHIFT +: PHI_WIDTH];
+
+  // 2 base - 1 - (S + C) is 2 base + ~S + ~C + 1
+  logic [ROT_SUM_WIDTH-1:0]            rot_sum_inverted;
+  logic [ROT_SUM_WIDTH-1:0]            rot_carry_inverted;
+  word_t                               twice_base;
+
+  assign rot_sum_inverted = ~rot_sum;
+  assign rot_carry_inverted = ~rot_carry;
+  assign twice_base = base_row << 1;
+
+  always_comb begin
+    t33_sum = word_t'(rot_sum_inverted) ^ word_t'(rot_carry_inverted) ^ twice_base;
+    t33_carry = ((word_t'(rot_sum_inverted) & word_t'(rot_carry_inverted))
+               | (word_t'(rot_sum_inverted) & twice_base)
+               | (word_t'(rot_carry_inverted) & twice_base)) << 1;
+  end
+
+  assign t33_span = span_terms(t33_sum, t33_carry, 1'b1);
+  assign t33_total = span_add(t33_sum, t33_carry, 1'b1, t33_span);
 
   always_ff @(posedge clk) begin
-    if (stage[16]) begin
-      rot_a <= c + s;
-      rot_b <= c - s;
-    end else if (stage[17]) begin
-      rot_a <= c_q;
-      rot_b <= s_q;
-    end else if (stage[18]) begin
-      rot_a <= ROT_WIDTH'(cos_phi);
-      rot_b <= ROT_WIDTH'(pass_4.x);
-    end else begin
+    if (stage[18]) begin
+      rot_a <= c;
+      rot_b <= s;
+    end else if (stage[19]) begin
+      rot_a <= rot_plus[ROT_WIDTH-1:0];
+      rot_b <= rot_minus[ROT_WIDTH-1:0];
+    end else if (stage[20]) begin
       rot_a <= ROT_WIDTH'(sin_phi);
-      rot_b <= ROT_WIDTH'(pass_4.abs_y);
+      rot_b <= ROT_WIDTH'(pass_5.abs_y);
+    end else begin
+      rot_a <= ROT_WIDTH'(cos_phi);
+      rot_b <= ROT_WIDTH'(pass_5.x);
     end
 
-    rot_product <= ROT_P_WIDTH'(rot_a) * ROT_P_WIDTH'(rot_b);
-    t22_partial <= diag_base + DIAG_WIDTH'(rot_product);
-    t33_partial <= diag_base - 1 - DIAG_WIDTH'(rot_product);
+    // The base row is zero outside cycle 21, and the feedback select is a
+    // register of its own, so neither row waits on a stage valid bit
+    rot_addend <= stage[20] ? base_row[ROT_SUM_WIDTH-1:0] : '0;
+    rot_accumulate <= stage[21];
+    rot_sum <= rot_tree.sum[ROT_SUM_WIDTH-1:0];
+    rot_carry <= rot_tree.carry[ROT_SUM_WIDTH-1:0];
   end
 
   // ==========================================================================
-  // Stage 21: outputs
+  // Stage 23: outputs
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (stage[21]) begin
-      t11_o <= last_t11;
-      t23_im_o <= last_t23_im;
-      t22r <= t22_total[17:0];
-      t33r <= t33_total[17:0];
+    if (stage[23]) begin
+      t11_o <= pass_5.t11;
+      t23_im_o <= pass_5.t23_im;
+      t22r <= rot_total[DIAG_SHIFT +: 18];
+      t33r <= t33_total[DIAG_SHIFT +: 18];
       t12r_re <= t12_re_q;
       t12r_im <= t12_rounded;
     end

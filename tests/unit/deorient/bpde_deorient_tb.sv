@@ -5,7 +5,7 @@
 module bpde_deorient_tb;
 
   localparam int CYCLES_PER_PIXEL = 4;
-  localparam int LATENCY = 22;
+  localparam int LATENCY = 24;
   localparam int MAX_VECTORS = 131072;
   localparam int VECTOR_BITS = 248;
   localparam int OUTPUT_BITS = 104;
