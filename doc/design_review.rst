@@ -36,9 +36,9 @@ R2    high      Sixteen credits sustain one result per 4    FIFO depth and credi
                 1,000 pixels.
 R3    medium    Degree-6 polynomials at one Horner step     Piecewise degree-2 polynomials with   Gappa proof of every polynomial; model
                 per cycle need about 23 cycles against 18   coefficient tables; the unit's        against a double-precision decomposition
-                budgeted, and degrees that fit give sine    budget is 22 cycles; error targets    over random windows; deorientation unit
-                and cosine errors near 2^-12 (about 5 LSB   in specification section 7.           bench
-                at the output).
+                budgeted, and degrees that fit give sine    budget is 22 cycles (24 since L4);    over random windows; deorientation unit
+                and cosine errors near 2^-12 (about 5 LSB   error targets in specification        bench
+                at the output).                             section 7.
 R4    high      The per-cycle budget is 5.8 ns, not         Budget restated; the second radix-4   Placed timing at the slow corner with the
                 6.3 ns. Two radix-4 steps at 2.9 ns leave   digit is selected speculatively in    divider loop reported on its own (no
                 no margin, and the fanout limit of 8 adds   parallel with the first carry-save    negative slack)
@@ -77,18 +77,26 @@ table, each with the case that forced it and the check that covers it.
 ====  ========  ==========================================  ====================================  ===========================================
 No.   Severity  Case                                        Change                                Covered by
 ====  ========  ==========================================  ====================================  ===========================================
-L1    low       The nine elements share three multiplier    The former takes 5 cycles instead of  Latency bench (54 cycles); bench run
+L1    low       The nine elements share three multiplier    The former takes 5 cycles instead of  Latency bench; bench run
                 units, which need three cycles, with an     4, and the FIFO write takes place at  ``workload``
                 operand register ahead of them and the      the edge that ends the solver's last
                 scaling after them, so 4 cycles are not     stage, so the total is unchanged.
                 enough.
 L2    medium    Output scaling, the volume-model select     The solver takes 11 cycles instead    Solver unit bench; latency bench; placed
-                ahead of the correlation multiply-add and   of 10. The engine's latency is 54 of  timing at the slow corner
-                the division's clamp missed 7.04 ns by up   the allowed 56 cycles, leaving 2
-                to 2.2 ns before placement.                 spare.
+                ahead of the correlation multiply-add and   of 10, and the engine's latency       timing at the slow corner
+                the division's clamp missed 7.04 ns by up   rises from 53 to 54 cycles.
+                to 2.2 ns before placement.
 L3    medium    The first synthesis counts 56,931 logic     Throughput stays at one pixel every   ``signoff --only size`` (ceiling 64,000);
                 cells against the plan's 32,500. The        4 cycles, since the goal of at most   runs/ records the count per unit
                 deorientation unit alone is 21,836 and      4,000 cycles per 1,000 pixels
-                the result FIFO 7,191.                      excludes 5 or 6; the core is sized
+                the result FIFO 7,191.                      excludes 5 or 6. The FIFO's rows are
+                                                            clock-gated; the core is sized
                                                             from the measured area.
+L4    high      A 23x23 multiply with its carry-propagate   Multipliers are carry-save trees      Deorientation unit bench (bit-exact);
+                adder in one cycle missed 7.04 ns by up to  with registered sum and carry words,  latency bench (56 cycles); placed timing
+                3.4 ns after placement, and the quotient    adders are Kogge-Stone trees, and     at the slow corner
+                saturation with the arctangent table by     the quotient chain gets an 11x11
+                4.7 ns.                                     multiplier. The deorientation unit
+                                                            takes 24 cycles, and the engine's
+                                                            latency is 56, the limit.
 ====  ========  ==========================================  ====================================  ===========================================

@@ -472,15 +472,18 @@ fixed, and the limit is 56 cycles. The budget by unit is
 Unit                        Cycles
 ==========================  ======
 Input port                  2
-Coherency former            4
+Coherency former            5
 Line-buffer slice           5
 Transport                   2
-Deorientation               22
-Solver, branch stage        10
+Deorientation               24
+Solver, branch stage        11
 Divider                     7
-Result FIFO write           1
-Total                       53
+Total                       56
 ==========================  ======
+
+The FIFO write takes place on the edge that ends the solver's last stage, so
+it adds no cycle. The latency equals the limit, and no cycle is left for
+later pipelining.
 
 8.5 Credit loop
 ---------------
@@ -567,4 +570,67 @@ by scan_en. The eight scan chains are described in section 12.
 12. Physical design
 ===================
 
-To be completed from the floorplan scripts.
+12.1 Outline and macros
+-----------------------
+
+The die is 4,063.20 x 892.08 um, an aspect ratio of 4.55 to 1. The core keeps
+10.08 um from the east and west edges and 3.78 um from the north and south
+edges. Its size is derived in the following table.
+
+==========================  ==========================================  ============
+Item                        Derivation                                  Size
+==========================  ==========================================  ============
+SRAM                        RM_IHPSG13_1P_256x64_c2_bm_bist             784.48 x 118.78 um
+South row                   5 macros and 4 gaps of 20 um                4,002.40 um
+Core width                  row and about 20 um at each end, 8,423      4,043.04 um
+                            sites of 0.48 um
+Core height                 234 rows of 3.78 um                         884.52 um
+Channel                     core height less two macro rows             646.96 um
+Core area                   of which 0.839 mm2 (23.5 %) is macros       3.576 mm2
+==========================  ==========================================  ============
+
+Five macros sit flush with the south core edge, mirrored (MX) so that their
+pins face north, and four sit flush with the north edge in R0, pins facing
+south, aligned to the east end. The elements that the angle reads (T22, T33
+and Re T23) are stored in the macros nearest the die centre. The gaps
+between macros carry placement blockages, and each macro has a halo.
+
+12.2 Placement
+--------------
+
+Each window slice is held to a region along its macro's pin edge. The input
+port, configuration and coherency former take the west end, the
+deorientation unit the middle of the channel, the solver and divider east of
+it, and the result FIFO and output port the east end. The configuration
+registers that only the solver reads are placed beside the solver. The
+target utilization is 52 %, counted as standard cells and macros over the
+core area, at placement with scan flops and repair buffers in. The height of
+the core is set from the placed cell area, so it is derived again when the
+RTL changes the area.
+
+12.3 Pins
+---------
+
+The input link, ``clk_core``, both resets and the test pins are on the west
+edge, and the output link and ``clk_fmt`` on the east edge, in the orders
+given by ``flow/pins.tcl``. The north and south edges carry no pins. Signals
+route on Metal2 to Metal5.
+
+12.4 Power grid
+---------------
+
+The standard-cell rows get Metal1 rails under vertical TopMetal1 straps
+2.20 um wide at a pitch of 75.60 um, which are the block's supply pins. Each
+SRAM's supply pins (VDD! and VDDARRAY!, joined to VDD, and VSS!) run upright
+on Metal4 and are crossed by horizontal Metal5 straps 2.00 um wide at a pitch
+of 12.00 um, which connect up to the TopMetal1 straps. No ring is built, and
+nothing is drawn on TopMetal2. The static IR drop limit is 3 % per rail.
+
+12.5 Clock structure
+--------------------
+
+Each clock has one tree from its pin. The library's fanout limit of 8 holds
+for the tree, so leaves are clustered by 8 at most and the root is buffered
+every 100 um. Clock gates (sg13g2_slgcp_1, test enable from ``scan_en``) sit
+in front of register groups that load once per pixel, the result FIFO's
+rows included.

@@ -256,6 +256,13 @@ def case_bright(log):
     for part, window in rounding:
         case.pixels(window_rows(window))
 
+    # octant boundary, where the arctangent's argument is exactly 1
+    octant = sweeps.find_octant_windows(seed=3, count=4)
+    case.note('%d uniform windows with |T22 - T33| = 2 |Re T23|, where the quotient saturates' % len(octant))
+    case.config(bm.ADDR_TILE_WIDTH, 5)
+    for window in octant:
+        case.pixels(window_rows(window))
+
     # largest quotient of a short bright sweep
     best = None
     for _ in range(400):

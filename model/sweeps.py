@@ -8,7 +8,7 @@ import random
 
 from model import bpde_model as bm
 from model import coeffs as k
-from model.deorient import deorient, deorient_trace
+from model.deorient import Q_SHIFT, deorient, deorient_trace
 
 SAMPLE_MAX = 2047
 RAW_TO_M = 1.0 / (256 * 32)
@@ -391,6 +391,24 @@ def find_rounding_windows(seed, count, margin=64, limit=400000):
         changed = bm.solver(*rotated, bm.RESET_THR_LOW, bm.RESET_THR_HIGH, bm.RESET_OUT_SCALE)[0]
         if changed != result:
             found.append((part, window))
+    return found
+
+
+def find_octant_windows(seed, count, limit=1000000):
+    """Uniform windows with |T22 - T33| = 2 |Re T23| after the transport, where
+    the quotient ahead of the arctangent saturates at 1 - 2^-20."""
+    rng = random.Random(seed)
+    found = []
+    for _ in range(limit):
+        if len(found) >= count:
+            break
+        samples = tuple(rng.randint(-SAMPLE_MAX, SAMPLE_MAX) for _ in range(6))
+        window = [samples] * 25
+        m = tuple(bm.transport(value) for value in element_sums(window))
+        trace = deorient_trace(*m)
+        saturated = (trace['q_full'] >> Q_SHIFT) >= (1 << k.Q_FRAC)
+        if trace['major'] > 0 and trace['major'] == trace['minor'] and saturated:
+            found.append(window)
     return found
 
 
