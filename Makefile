@@ -67,10 +67,11 @@ timing:
 	$(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) tools/flow_timing.tcl
 
 # Picture of the placed design for runs/img
-IMAGE_FILE ?= runs/img/placed.png
+IMAGE_FILE  ?= runs/img/placed.png
+IMAGE_WIDTH ?= 1200
 
 layout-image:
-	IMAGE_DATABASE=$(RESULTS)/$(TIMING_STAGE).odb IMAGE_FILE=$(IMAGE_FILE) IMAGE_WIDTH=1200 \
+	IMAGE_DATABASE=$(RESULTS)/$(TIMING_STAGE).odb IMAGE_FILE=$(IMAGE_FILE) IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit tools/flow_image.tcl
 
 # ============================================================================

@@ -299,7 +299,7 @@ module bedstraw_pde #(
   endfunction
 
   logic               gather_valid;
-  logic signed [15:0] gather [9];
+  logic signed [20:0] gather [9];
   logic               broadcast_valid;
   logic signed [15:0] broadcast [9];
 
@@ -323,10 +323,10 @@ module bedstraw_pde #(
     .gclk        (clk_gather)
   );
 
+  // The sums cross the channel unrounded, since the wire takes most of this
+  // cycle. The rounding adder works in the broadcast stage.
   always_ff @(posedge clk_gather) begin
-    for (int i = 0; i < 9; i++) begin
-      gather[i] <= round_window(window_sum[i]);
-    end
+    gather <= window_sum;
   end
 
   // Broadcast
@@ -340,7 +340,9 @@ module bedstraw_pde #(
   );
 
   always_ff @(posedge clk_broadcast) begin
-    broadcast <= gather;
+    for (int i = 0; i < 9; i++) begin
+      broadcast[i] <= round_window(gather[i]);
+    end
   end
 
   // ==========================================================================
