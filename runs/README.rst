@@ -11,14 +11,14 @@ Implementation Runs
 
 Bedstraw-PDE is placed in a 4,063 x 892 um die with five SRAMs along the
 south edge (MX) and four along the north edge (R0), all pins facing the
-channel between them. The picture below shows run 05 after placement. The
+channel between them. The picture below shows run 08 after placement. The
 input port and coherency former are light green at the west end, the window
 slices yellow along the macros' pin edges, the deorientation unit cyan in
 the middle, the solver magenta with its divider red, and the result FIFO and
 output port dark green at the east end. Grey cells are the top level's
 transport registers and buffers.
 
-.. image:: img/placed.png
+.. image:: img/run08_placed.png
    :width: 100%
 
 The picture was made by ``make layout-image`` from ``3_place.odb``.
@@ -42,12 +42,14 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 04   04_configuration_registers.rst      placement     -1.821     -194       -0.684 / -0.284  \-        \-   1,050,964     71,944 placed
 05   05_current_rtl.rst                  placement     -1.984     -137       -0.689 / -0.287  \-        \-   1,065,733     72,181 placed
 06   06_check_floorplan.rst              check         \-         \-         \-               \-        \-   \-            \-
+07   07_deorient_restructured.rst        placement     -0.471     -1.5       -0.685 / -0.284  \-        \-   1,076,946     72,859 placed
+08   08_transport_rounding.rst           placement     +0.006     0          -0.687 / -0.286  \-        \-   1,077,275     72,733 placed
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and
 with scan flops, ties and repair buffers after placement. The nine macros
-add 838,625 um2. Placed utilization rose from 52.5 % (run 03) to 53.3 %
-(run 05), against the specification's 52 %.
+add 838,625 um2. Placed utilization rose from 52.5 % (run 03) to 53.6 %
+(runs 07 and 08), against the specification's 52 %.
 
 3. Wall time
 ============
