@@ -36,7 +36,8 @@ config            config    Configuration words mid-tile and back to back, the
                             reserved field and unused addresses included
 tiles             tiles     Tile widths 5, 6 and 256, clamped widths
 bright            bright    The R1 window, the divider cases that pixels reach,
-                            rounding steps of the rotation, octant boundaries
+                            rounding steps of the rotation, octant boundaries,
+                            full-scale elements
 random            random    Fully random samples, code -2048 included
 reset_core        resets    Core resets in mid-traffic from a random start state
 reset_both        resets    Both resets together in mid-traffic
@@ -75,7 +76,8 @@ committed coefficient tables with the generator's output.
 ==========
 
 ``signoff run --only mutants`` catches 26 of 30 drawn mutants and passes the
-control draw (commit d791a6d). The survivors were each run or read, and none
+control draw (the commit that added the full-scale windows to the bright
+case). The survivors were each run or read, and none
 is reached by a short test:
 
 * ``u_solver.u_div.norm_low[2]`` stuck at 1. Divisors that pixels can reach

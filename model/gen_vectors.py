@@ -263,6 +263,13 @@ def case_bright(log):
     for window in octant:
         case.pixels(window_rows(window))
 
+    # full-scale elements, whose transported values reach bit 14
+    case.note('full-scale uniform windows: k2 alone, k3 alone, k1 and k2, all three')
+    case.config(bm.ADDR_TILE_WIDTH, 5)
+    for samples in ((0, 0, 2047, 2047, 0, 0), (0, 0, 0, 0, 2047, -2047),
+                    (2047, -2047, 2047, 2047, 0, 0), (2047, 2047, -2047, 2047, 2047, -2047)):
+        case.pixels(uniform_rows(samples, 5, 5))
+
     # largest quotient of a short bright sweep
     best = None
     for _ in range(400):

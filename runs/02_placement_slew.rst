@@ -2,9 +2,9 @@
 .. 02_placement_slew.rst: first placement, long wires at the library's slew
 .. ============================================================================
 
-===============================================
+================================================
 Run 02: First Placement and the Transition Limit
-===============================================
+================================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. 03_placement_repair.rst: rebuffer chains, test control and open supplies
 .. ============================================================================
 
-==================================================
+===================================================
 Run 03: Placement Repair, Test Control and Supplies
-==================================================
+===================================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. 04_configuration_registers.rst: solver's configuration registers moved east
 .. ============================================================================
 
-============================================
+=============================================
 Run 04: Configuration Registers by the Solver
-============================================
+=============================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. 06_check_floorplan.rst: the floorplan check on faulty inputs
 .. ============================================================================
 
-=======================================
+========================================
 Run 06: Floorplan Check on Faulty Inputs
-=======================================
+========================================
 
 1. Method
 =========
