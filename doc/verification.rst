@@ -13,7 +13,8 @@ The bit-exact model in ``model/`` turns input words into result words,
 configuration words and the window edge rule included, and leaves out
 credits and timing. ``model/gen_vectors.py`` writes the testbench cases in
 ``tests/cases/`` from it, and ``make vectors-check`` fails when the committed
-cases differ from the generator's output. ``make model-test`` runs the
+cases differ from the generator's output, as it did with one changed word in
+``random.in.hex``. ``make model-test`` runs the
 model's own tests (37 at the last run).
 
 2. Top-level testbench
