@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        OPENROAD_EXE=$(OPENROAD) \
        YOSYS_EXE=$(YOSYS)
 
-.PHONY: synth floorplan place cts route final clean-flow
+.PHONY: synth floorplan place cts global-route route final clean-flow
 
 synth:
 	$(ORFS) synth
@@ -44,6 +44,10 @@ place:
 
 cts:
 	$(ORFS) cts
+
+# Global routing alone, to judge congestion before detailed routing
+global-route:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route

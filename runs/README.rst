@@ -29,7 +29,8 @@ The picture was made by ``make layout-image`` from ``3_place.odb``.
 Each run that decided something is listed in the following table. Timing is
 at the slow corner with scan flops, clock gates, 5% OCV and the setup
 uncertainty, with ideal clocks, as ``make timing`` reads it. Hold is the
-worst hold slack at the slow and the fast corner before any hold repair.
+worst hold slack at the slow and the fast corner, before any hold repair up
+to run 08 and after the repair of the clock tree stage in run 09.
 No run was routed, so overflow and DRC counts are not measured yet.
 
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
@@ -44,6 +45,7 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 06   06_check_floorplan.rst              check         \-         \-         \-               \-        \-   \-            \-
 07   07_deorient_restructured.rst        placement     -0.471     -1.5       -0.685 / -0.284  \-        \-   1,076,946     72,859 placed
 08   08_transport_rounding.rst           placement     +0.006     0          -0.687 / -0.286  \-        \-   1,077,275     72,733 placed
+09   09_clock_tree.rst                   clock tree    +0.004     0          +0.071 / +0.047  \-        \-   \-            \-
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and
