@@ -28,7 +28,8 @@ The picture was made by ``make layout-image`` from ``3_place.odb``.
 
 Each run that decided something is listed in the following table. Timing is
 at the slow corner with scan flops, clock gates, 5% OCV and the setup
-uncertainty, with ideal clocks, as ``make timing`` reads it. Hold is the
+uncertainty, with ideal clocks before the tree and propagated ones after it,
+as ``make timing`` reads it. Hold is the
 worst hold slack at the slow and the fast corner, before any hold repair up
 to run 08 and after the repair of the clock tree stage in run 09.
 No run was routed, so overflow and DRC counts are not measured yet.
