@@ -31,8 +31,9 @@ at the slow corner with scan flops, clock gates, 5% OCV and the setup
 uncertainty, with ideal clocks before the tree and propagated ones after it,
 as ``make timing`` reads it. Hold is the
 worst hold slack at the slow and the fast corner, before any hold repair up
-to run 08 and after the repair of the clock tree stage in run 09.
-No run was routed, so overflow and DRC counts are not measured yet.
+to run 08 and after the flow's repair in runs 09 and 10.
+Run 10 is routed globally. No run was routed in detail, so DRC counts are
+not measured yet.
 
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 Run  Record                              Stage         WNS (ns)   TNS (ns)   Hold (ns)        Overflow  DRC  Cell area     Cells
@@ -47,6 +48,7 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 07   07_deorient_restructured.rst        placement     -0.471     -1.5       -0.685 / -0.284  \-        \-   1,076,946     72,859 placed
 08   08_transport_rounding.rst           placement     +0.006     0          -0.687 / -0.286  \-        \-   1,077,275     72,733 placed
 09   09_clock_tree.rst                   clock tree    +0.004     0          +0.071 / +0.047  \-        \-   \-            \-
+10   10_global_route.rst                 global route  +0.021     0          +0.071 / -0.012  0         \-   \-            \-
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and
