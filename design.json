@@ -63,7 +63,8 @@
       "+test=reset_core",
       "+test=reset_both",
       "+test=reset_fmt",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

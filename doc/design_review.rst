@@ -99,4 +99,24 @@ L4    high      A 23x23 multiply with its carry-propagate   Multipliers are carr
                 4.7 ns.                                     multiplier. The deorientation unit
                                                             takes 24 cycles, and the engine's
                                                             latency is 56, the limit.
+L5    high      Pointers of 20 states make a full FIFO      None in the RTL, whose pointers       FIFO unit bench (a full FIFO from each of
+                look empty. With out_ready low the output   already count 40 states (two laps of  the 40 pointer states, a long stall, then
+                register takes one result and returns its   the rows) as Gray codes 12 to 51.     every word delivered); bench run
+                credit, so 20 more are written and the      The plan's 20-state pointers are      ``backpressure`` (input blocked by credits
+                write pointer comes round to the read       corrected, and specification section  with out_ready low, then released)
+                pointer. When out_ready rises nothing is    8.2 states the 21 results held.
+                read and no credit returns, so 20 results
+                are lost and the engine stops.
+L6    high      A core reset alone cleared the write        A core reset reaches the formatter    Bench checks that in_ready and out_valid
+                pointer at once. Sent to clk_fmt apart      side through a synchronizer on        change only on an edge of their own clock
+                from its synchronized reset copy, the       clk_fmt, and the result path follows  or at their own reset pin, and follow
+                pointer could arrive first, and the read    the formatter reset through one on    specification section 10.2, in runs
+                side saw a stale entry. With the copy       clk_core, so the write pointer        ``reset_core``, ``reset_both``,
+                asserted asynchronously instead, as in the  clears only while the read side is    ``reset_fmt`` and ``reset_sweep``; FIFO
+                RTL, out_valid changed at any point of the  held. in_ready and out_valid fall     unit bench check that the write side enters
+                running clk_fmt cycle, and a formatter      within three edges of the other       reset only after the read side
+                reset alone dropped in_ready in mid-cycle   domain's reset, and the 160 ns
+                of clk_core.                                minimum length covers the longest
+                                                            sequence of 88.6 ns (specification
+                                                            section 10).
 ====  ========  ==========================================  ====================================  ===========================================

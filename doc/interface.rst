@@ -67,17 +67,19 @@ Completing pixel with no credit             in_ready stays low until a credit re
                                             of words is unchanged.
 FIFO read and credit return in one cycle    The credit count changes by the difference. It never
 with a credit use                           exceeds 20.
-Core reset during a transfer                A transfer on the edge at which the synchronized
-                                            reset is asserted does not take place, since
-                                            in_ready is cleared asynchronously. Every word in
-                                            the pipeline and every result in the FIFO are lost.
-Formatter reset during a transfer           in_ready and out_valid are cleared asynchronously.
-                                            Results not yet taken by the formatter are lost.
-                                            Tile position, registers and the line buffer are
-                                            kept, and the next accepted word continues the tile.
-Both resets together                        As a core reset.
-Output transfer during a core reset         None: out_valid is low while either side is in
-                                            reset.
+Core reset during a transfer                in_ready falls at once with the pin, so a transfer
+                                            on a later edge does not take place. Every word in
+                                            the pipeline is lost.
+Formatter reset during a transfer           out_valid falls at once. in_ready falls after the
+                                            third clk_core edge, and a word accepted on the
+                                            first three edges enters the tile but its result is
+                                            lost. Results not yet taken are lost. Tile position,
+                                            registers and the line buffer are kept, and the next
+                                            accepted word continues the tile.
+Both resets together                        As a core reset, with out_valid falling at once.
+Output transfer during a core reset         out_valid falls after the third clk_fmt edge. A
+                                            result taken on the first three edges is delivered
+                                            normally, and every other result is lost.
 First access after a reset ends             in_ready rises no earlier than the third rising edge
                                             of clk_core after the reset pin rises, and only when
                                             the other domain's reset is also released. A word

@@ -451,6 +451,12 @@ credit returns when the formatter side reads an entry and the read pointer has
 been synchronized into the core domain. Words that complete no window need no
 credit.
 
+With ``out_ready`` held low the engine holds 21 results, 20 in the FIFO and one
+in the output register, and then accepts no completing pixel. When
+``out_ready`` rises, every held result leaves in order and traffic resumes. The
+FIFO's pointers count 40 states, two laps of its 20 rows, so that a full FIFO
+is never taken for an empty one.
+
 8.3 Configuration drain
 -----------------------
 
@@ -509,7 +515,9 @@ clk_fmt    10.0 ns            40 ns         0.300 ns, 1.2 shift  0.05 ns
 =========  =================  ============  ===================  ================
 
 The only crossings are the result FIFO's Gray pointers, its storage read in the
-clk_fmt domain, and the resets.
+clk_fmt domain, the reset pins, the core reset's path into the formatter
+reset's synchronizer and the formatter reset's path into the result path's
+synchronizer (section 10.1).
 
 10. Resets
 ==========
@@ -517,47 +525,100 @@ clk_fmt domain, and the resets.
 10.1 Structure
 --------------
 
-Each reset is asserted asynchronously and released through a two-flop reset
-synchronizer. Three synchronized resets are made.
+Three synchronized resets are made. A reset pin acts at once only in its own
+domain, and it reaches the other domain through a two-flop synchronizer, so
+that every register changes on an edge of its own clock unless its own
+domain's reset pin falls. Each synchronized reset is released on the second or
+third rising edge of its clock after all of its sources are high. The resets
+and their sources are listed in the following table.
 
 =============  ========  =========================  =======================================
-Reset          Clock     Source                     Clears
+Reset          Clock     Asserted by                Clears
 =============  ========  =========================  =======================================
-core           clk_core  rst_core_n                 Tile position, registers, input port,
-                                                    coherency former, slices' valid bits
-result path    clk_core  rst_core_n and rst_fmt_n   Valid bits from the transport to the FIFO
-                                                    write side, credits, in_ready
-formatter      clk_fmt   rst_core_n and rst_fmt_n   FIFO read side, out_valid
+core           clk_core  rst_core_n at once         Tile position, registers, input port,
+                                                    coherency former, slices' valid bits,
+                                                    credits, in_ready
+formatter      clk_fmt   rst_fmt_n at once,         FIFO read side and its write-pointer
+                         rst_core_n through the     synchronizer, out_valid
+                         synchronizer
+result path    clk_core  the formatter reset,       Valid bits from the transport to the FIFO
+                         through the synchronizer   write side, FIFO write side and its
+                                                    read-pointer synchronizer, credits,
+                                                    in_ready
 =============  ========  =========================  =======================================
 
-Data registers and the SRAM contents are not reset.
+The result path follows the formatter reset in both directions. The FIFO's
+write pointer is therefore cleared only while the read side is already held,
+and the read side leaves reset first, with both pointers at zero. The read
+pointer's reset can reach the credit logic up to three clk_core edges before
+the result path's reset does, and any credit returned in those edges is
+discarded when the count is reloaded. Data registers and the SRAM contents are
+not reset.
 
 10.2 Effects
 ------------
 
+The ports follow a falling reset pin as listed in the following table. Edges
+are rising edges counted from the fall of the pin, and a transfer on one of
+the edges named takes place normally.
+
+===================  =================================  =================================
+Reset pin falling    ``in_ready``                       ``out_valid``
+===================  =================================  =================================
+rst_core_n           Low at once                        Low after the third clk_fmt edge
+rst_fmt_n            Low after the third clk_core edge  Low at once
+Both together        Low at once                        Low at once
+===================  =================================  =================================
+
+Both stay low until the reset ends, and ``in_ready`` rises no earlier than the
+third clk_core edge after the last reset pin rises.
+
 A core reset, alone or together with a formatter reset, discards every word in
-the pipeline, every result in the FIFO and the tile state. Registers return to
-their reset values and the next pixel has position (0, 0), so the next tile
-normally starts with a TILE_WIDTH write.
+the pipeline and the tile state. Registers return to their reset values and
+the next pixel has position (0, 0), so the next tile normally starts with a
+TILE_WIDTH write. On a core reset alone, a result that the formatter takes on
+the first three clk_fmt edges is delivered normally. Every other result in the
+FIFO or in flight is lost.
 
-A formatter reset alone flushes the result path. ``in_ready`` is low while it
-lasts, the results in flight from the transport onward and those in the FIFO are
-lost, and the credits are reloaded to 20 on release. The tile position,
-registers and line buffer are kept, and words that were already past the input
-port complete their line-buffer writes. Traffic resumes with the next word, so
-the results lost are exactly those of the completing words accepted before the
-reset that the formatter had not yet read. A configuration word accepted
-before the reset still takes effect at the end of its drain.
-
-While either side is in reset, ``in_ready`` and ``out_valid`` are low.
+A formatter reset alone flushes the result path. The results in flight from
+the transport onward and those in the FIFO are lost, and the credits are
+reloaded to 20 when the result path leaves reset. A word accepted on the first
+three clk_core edges enters the tile like any other, but its result is lost.
+The tile position, registers and line buffer are kept, and words that were
+already past the input port complete their line-buffer writes. Traffic resumes
+with the next word, so the results lost are exactly those of the completing
+words accepted before ``in_ready`` fell that the formatter had not yet taken.
+A configuration word accepted before ``in_ready`` fell still takes effect at
+the end of its drain.
 
 10.3 Minimum length
 -------------------
 
 Each reset must be held low for at least 16 clk_fmt cycles (160 ns) with both
-clocks running. This covers both synchronizer chains and the 11 cycles
-(77.5 ns) in which a word accepted before the reset leaves the input port,
-coherency former and slices.
+clocks running. The length L that each sequence needs is derived in the
+following table with Tc = 7.04 ns and Tf = 10 ns. The n-th edge of a clock
+after an event comes at most n periods after it, and a synchronized reset is
+held until more than one period after its last source rises. A word accepted
+on edge n sets the slices' valid bit 11 edges later, and the transport would
+take it on edge n + 12.
+
+==========================  ================================================  =======
+Sequence                    Derivation                                        L
+==========================  ================================================  =======
+Core reset alone: write     The formatter reset is asserted within 3 Tf and   41.1 ns
+pointer cleared while the   the result path within 3 Tc after it. The
+read side is held           formatter reset is held beyond L + Tf, so
+                            L >= 3 Tf + 3 Tc - Tf.
+Formatter reset alone:      The last word is accepted on edge 3 and reaches   88.6 ns
+last word's result lost     the transport on edge 15, within 15 Tc. The
+                            result path is held beyond L + Tf + Tc, so
+                            L >= 15 Tc - Tf - Tc.
+Both resets together        The result path is asserted within 3 Tc and the   11.1 ns
+                            formatter reset is held beyond L + Tf, so
+                            L >= 3 Tc - Tf.
+==========================  ================================================  =======
+
+The longest sequence needs 88.6 ns, so 160 ns leaves 71 ns of margin.
 
 11. Modes
 =========

@@ -23,16 +23,19 @@ model's own tests (37 at the last run).
 ``tb/bedstraw_pde_tb.sv`` was written from the specification and the
 interface description, separately from the RTL. It drives both clocks,
 checks every result against the model's vectors, watches the handshake rules
-of both links and stops on a watchdog. Its ten runs are listed in the
-following table. All of them take about 13 s together under
-``signoff run signoff/bedstraw_pde.toml --only lock,design,bench``.
+of both links and stops on a watchdog. Its eleven runs are listed in the
+following table. All of them take about 3 s of simulation together, and
+about 12 s with the build under ``signoff run signoff/bedstraw_pde.toml
+--only lock,design,bench``.
 
 ================  ========  ======================================================
 Run               Case      Purpose
 ================  ========  ======================================================
 workload          workload  Sustained 256-pixel tiles with ``out_ready`` high,
                             figure cycles_per_kpixel and the latency to out_valid
-backpressure      workload  Random gaps at the input and random ``out_ready``
+backpressure      workload  Random gaps at the input and random ``out_ready``,
+                            and one stall with ``out_ready`` low until credits
+                            block the input
 config            config    Configuration words mid-tile and back to back, the
                             reserved field and unused addresses included
 tiles             tiles     Tile widths 5, 6 and 256, clamped widths
@@ -47,7 +50,32 @@ reset_fmt         random    Formatter resets alone, with the input blocked by
 reset_sweep       random    Resets at the minimum length in every eighth of either
                             clock's cycle, with an access in the first cycle after
                             each reset ends
+test_mode         resets    Scan capture (test_mode high, scan_en low) with core,
+                            formatter and combined resets, in_ready within two
+                            clk_core edges of each core reset's release
 ================  ========  ======================================================
+
+The bench also checks the ports around every reset against specification
+section 10.2. ``in_ready`` and ``out_valid`` may change only on an edge of
+their own clock or when their own domain's reset pin falls (either pin with
+test_mode high), and each falls within the edges that the specification
+allows. A word taken in a formatter reset's first clk_core edges must lose its
+result, and a result taken in a core reset's first clk_fmt edges must be the
+oldest one outstanding. At the last run 20 words and one result were taken in
+such edges. The stall in ``backpressure`` must block the input with exactly
+21 results outstanding and ``out_valid`` high, and every result is then
+checked as usual.
+
+Each of these checks was seen to fail on a wrong design or expectation. With
+both sides of the FIFO reset from the combined pins, ``reset_core`` stopped on
+``out_valid changed 1.048 ns after a clk_fmt edge`` and ``reset_fmt`` on
+``in_ready changed 1.547 ns after a clk_core edge``. With four-flop reset
+synchronizers ``reset_core`` reported ``out_valid high while a reset is
+asserted``. With 19 credits the stall reported 20 results outstanding, and
+with 20-state FIFO pointers ``backpressure`` hung with 20 results
+outstanding. Comparing a core reset's delivered result one place late, or
+expecting the result of a word taken in a formatter reset, failed
+``reset_core``, ``reset_fmt`` and ``reset_both``.
 
 3. Unit testbenches and own checks
 ==================================
@@ -63,9 +91,20 @@ div               200,104 divisions, quotient edges, divisors 1, 0 and
 solver            19,815 solver inputs
 deorient          221,376 checks over 110,804 vectors, one pixel every
                   4 cycles and with random gaps and resets
-fifo              98,146 transfers with random clocks, stalls and resets
+fifo              105,452 transfers with random clocks, stalls and each
+                  reset alone, a full FIFO from each of the 40 pointer
+                  states, and the order of the two sides' resets
 frontend          input port, slices and the front-end chain
 ================  ==========================================================
+
+The FIFO bench builds its resets as the top level does. It checks that the
+write side enters reset only after the read side and within three clk_core
+edges of it, that the write code never jumps by more than one bit while the
+read side runs, and that a full FIFO with its output register taken reads as
+full, holds through a stall of 200 clk_fmt cycles and then delivers every
+word. These checks failed on 20-state pointers (``full FIFO reads as
+empty``), on the earlier reset structure (``write side reset while the read
+side runs``) and on four-flop reset synchronizers.
 
 ``make latency`` measures the core latency from the completing word to the
 FIFO write (56 cycles at the last run, limit 56) and fails above the limit,
@@ -73,22 +112,105 @@ as was seen with ``LATENCY_LIMIT=50``. ``make gappa`` proves the error bound
 of all 98 polynomial segments, and ``make coeffs-check`` compares the
 committed coefficient tables with the generator's output.
 
+3.1 Four-state reset simulation
+-------------------------------
+
+``make reset4`` runs ``tests/reset4/bpde_reset4_tb.sv`` in Icarus on a
+netlist (``RESET4_NETLIST``, by default the synthesized ``1_2_yosys.v``) with
+the kit's cell and SRAM models. Icarus 13 cannot compile the RTL, because it
+rejects keyed assignment patterns (``'{default: '0}`` and
+``'{sum: ..., carry: ...}`` in ``bpde_deorient`` and ``bpde_solver``) and
+the unpacked array parameters of ``bpde_solver``, and no option of its
+changes that. Every register starts unknown, both clocks run at their
+functional periods, and each reset is held low for the minimum length of
+specification section 10.3. From the first reset on, ``in_ready`` and
+``out_valid`` are judged on every change and on every falling edge of either
+clock. They must never be unknown, and they must be low as specification
+section 10.2 states: at once after the fall of their own domain's pin, from
+the third edge of their own clock after the other domain's pin falls, and
+for ``in_ready`` until the third clk_core edge after the release.
+``scan_out`` must be low as well while the netlist ties it
+(``RESET4_ARGS=+scan_out_tied``, the default). After each release one tile
+of 8 x 8 pixels must give exactly its 16 results. The runs are listed in the
+following table.
+
+=============================  ===========================================
+Run                            Condition
+=============================  ===========================================
+Unknown start                  Clocks running and pins high, ``in_ready``
+                               and ``out_valid`` must still be unknown
+Both resets, unknown state     Both pins low together
+Core reset alone               Mid-tile, results in flight and in the FIFO,
+                               ``out_ready`` low
+Formatter reset alone          As above
+Both resets                    As above
+=============================  ===========================================
+
+At the last run all five passed in about 40 s, on the synthesized netlist and
+on netlists written from the scan-stitched databases after placement and
+after the clock tree. The check was seen to fail with
+``RESET4_DEFINES=-DRESET4_LOSE_RESET``, which forces the out_valid flop's
+inverted reset inactive: ``out_valid`` was unknown in the first reset and
+high in the formatter reset, and 17 results came out after the release
+instead of 16. With the third edge of section 10.2 taken as the first,
+``in_ready`` was high in a formatter reset and ``out_valid`` in a core reset.
+No netlist after routing has been simulated.
+
+3.2 Scan shift simulation
+-------------------------
+
+``make scan-shift`` shifts through the eight chains of ``SCAN_NETLIST`` (by
+default the final ``6_final.v``) and compares them with the chain list that
+the flow writes (``SCAN_CHAINS``, one line a chain: ``chain N clock CLK
+length L first INST last INST``). It runs ``tests/scan/bpde_scan_tb.sv`` in
+Verilator, with cell models that Yosys builds from the kit's typical Liberty,
+the clock gate models of ``tests/scan/bpde_scan_gates.sv`` (read_liberty
+leaves them out) and the SRAM's model from the kit. Icarus with the kit's
+cell models is not used, because its flops change Q with no delay and a flop
+whose clock passes more gates than its predecessor's takes the new bit.
+
+test_mode and scan_en are high, both clocks run at the 40 ns shift period
+and both reset pins are high. Each chain is flushed with zeros, then takes a
+512-bit pseudo-random pattern that begins with a 1, then zeros again. The
+first 1 at scan_out gives the chain's length, which must equal the listed
+length. From the end of the flush on, scan_out must equal scan_in delayed by
+that length, so that the whole pattern arrives intact and in order. Chains 0
+to 6 must be listed on clk_core and chain 7 on clk_fmt, and a line that does
+not parse fails the run.
+
+``make scan-shift-case`` runs the same bench on a small netlist that
+``tests/scan/scan_case.py`` writes: eight chains of 4 to 12 sg13g2_sdfrbpq_1
+on clock leaves of one to eight buffers, some behind a clock gate, and one
+SRAM. It passes. With ``SCAN_BROKEN=1`` chain 3 is cut, chain 5 skips a flop
+and chain 6 inverts, and the run fails on exactly those three chains (5
+passed, 3 failed). Icarus with the kit's models gave 7 of the 8 good chains
+too short.
+
+The results at the last run are given in the following table. The netlists
+were written from the flow's databases, since no final netlist existed yet.
+
+=====================  ==========================  ==========  ========
+Netlist                Chains and lengths          Result      Time
+=====================  ==========================  ==========  ========
+Global placement       7 x 1,052 or 1,053 on       8 of 8      49 s
+                       clk_core, 95 on clk_fmt
+Clock tree             the same                    8 of 8      46 s
+=====================  ==========================  ==========  ========
+
+The bench does not check that the listed first and last flops are the ones
+at scan_in and scan_out, and the capture cycle is not simulated.
+
 4. Mutants
 ==========
 
-``signoff run --only mutants`` catches 26 of 30 drawn mutants and passes the
-control draw (the commit that added the full-scale windows to the bright
-case). The survivors were each run or read, and none
-is reached by a short test:
+``signoff run --only mutants`` catches 27 of 30 drawn mutants and 16 of the
+20 in the control draw. The survivors were each run or read, and none is
+reached by a short test:
 
 * ``u_solver.u_div.norm_low[2]`` stuck at 1. Divisors that pixels can reach
   are below 2^16, so the divider's normalizing shift is at least 3 and the
   bit is a shifted-in zero worth less than one unit of the dividend. The
   quotient, a floor, does not change.
-* ``u_rst_core_sync.test_mode`` stuck at 1 in the logic of the FIFO's
-  write-pointer synchronizer. That synchronizer then leaves reset two cycles
-  early, while no write can happen, since ``in_ready`` stays low for three
-  edges after a reset.
 * ``u_deorient.pass_1[1]`` and ``u_solver.a_10[12]`` inverted. Both are
   registers that hold their value between loads, so the inverted output is
   fed back and the stored value toggles every cycle. Every read comes an even
@@ -99,12 +221,93 @@ is reached by a short test:
   in the input port (``pace`` and ``draining``), which the clocked logic
   clears during a reset anyway, since the clocks run.
 
-5. Not yet run
+5. Coverage
+===========
+
+5.1 Figures
+-----------
+
+Line and branch coverage is taken over the eleven runs of the top-level
+testbench together, by ``signoff run signoff/bedstraw_pde.toml --only
+design,bench,coverage``. Each module's instances count as one, and the bar is
+90 % of lines and 90 % of branches. Constant functions are not counted, which
+leaves out 16 points in ``element_form`` of ``bpde_coherency`` and
+``square_row_count`` of ``bpde_solver``.
+
+At the last run every one of the 772 counted lines and 255 counted branches
+was reached. The command reports totals, and the branches by module in the
+following table are taken from the simulator's coverage data of the same run.
+
+=================  ==========
+Module             Branches
+=================  ==========
+bedstraw_pde       2 of 2
+bpde_cfg           19 of 19
+bpde_coherency     6 of 6
+bpde_deorient      80 of 80
+bpde_div_r16       27 of 27
+bpde_in_port       21 of 21
+bpde_out_port      6 of 6
+bpde_reset_sync    4 of 4
+bpde_result_fifo   14 of 14
+bpde_solver        70 of 70
+bpde_sync          2 of 2
+bpde_window_slice  4 of 4
+Total              255 of 255
+=================  ==========
+
+Before the test_mode run was added, 255 of 257 branches were reached. One
+miss was the test bypass in ``bpde_reset_sync``, which only the test_mode run
+reaches. The other is the negative-divisor arm of ``power_sum`` in
+``bpde_solver``, which no input reaches and which is excluded.
+
+5.2 Exclusion
+-------------
+
+The sign-off configuration holds one exclusion, given in the following table.
+
+=============  ==========================================  =======================
+Module         Code                                        Reason
+=============  ==========================================  =======================
+bpde_solver    ``power_sum = divisor_10[19] ? '0 : ...``,  No pixel gives a
+               both arms (2 points)                        negative divisor
+=============  ==========================================  =======================
+
+The divisor is s in the surface branch and d in the double-bounce branch
+(specification, section 6.6). Every t11 is a sum of squares, so t11 >= 0. The
+deorientation unit gives t22r >= t33r for every input in range, because t22r
+and t33r are formed from (t22 + t33 + 1) 2^20 plus and minus the term
+d = C x + S |y| of specification section 7.1, which is nonnegative for every
+``|x| <= 25575`` and ``|y| <= 51150``.
+
+In the surface branch, c0 > 0 means t11 > t22r + t33r - 2a. With pvc > 0,
+pvc >> 1 is at most 2 (t33r - a), so s > t22r - t33r >= 0. With pvc = 0,
+s = t11 >= 0. In the double-bounce branch, c0 <= 0 and t11 >= 0 give
+2a <= t22r + t33r. With pvc > 0, d = t22r - t33r for vm = 2, and for vm = 1
+or 3 the subtracted term is at most 0.87502 (t33r - a), so that d is at least
+0.9375 (t22r - t33r). With pvc = 0, d = t22r - a, which is at least
+(t22r - t33r) / 2. The divisor is therefore never negative. The model's
+search for such a window in ``model/sweeps.py`` finds none, as the header of
+the bright case records, and the divider's unit bench drives negative
+divisors directly.
+
+The sign of C x + S |y| was checked once over every pair of x and |y| in
+range, with a vectorized copy of the model's formula that agreed with
+``model/deorient.py`` at 3,000 random points. That check is not kept in the
+repository.
+
+6. Not yet run
 ==============
 
-Coverage, gate-level simulation of the synthesized and final netlists,
+Gate-level simulation of the synthesized and final netlists,
 equivalence, the four-state simulation of the reset, and the scan shift
 simulation through the chains have not been run. Synthesis warns of undriven
 wires in the coefficient functions of ``bpde_coeff_pkg``; the deorientation
 unit's standalone netlist was simulated against its unit bench (221,376
 checks passed), but the whole engine's netlist was not.
+
+Simulation never shows a synchronizer taking its third edge, so the benches
+allow that edge in the reset timing but never see it. The reset synchronizers
+added for the cross-domain resets have not yet been judged by the crossings
+check, and the reset's assertion paths through the cells' clear pins
+(in_ready and out_valid after a synchronized assertion) have not been timed.

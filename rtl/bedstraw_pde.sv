@@ -6,7 +6,10 @@ module bedstraw_pde #(
   parameter int CYCLES_PER_PIXEL = 4
 ) (
   input  logic        clk_core,
+  /* verilator lint_off SYNCASYNCNET */
+  // Also the data input of the formatter side's reset synchronizer
   input  logic        rst_core_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        rst_fmt_n,
   input  logic        in_valid,
   output logic        in_ready,
@@ -48,34 +51,45 @@ module bedstraw_pde #(
   // Resets
   // ==========================================================================
 
-  logic rst_pair_n;
   logic rst_core_sync_n;
-  logic rst_path_sync_n;
+  /* verilator lint_off SYNCASYNCNET */
   logic rst_fmt_sync_n;
+  /* verilator lint_on SYNCASYNCNET */
+  logic rst_path_sync_n;
+  logic rst_ready_n;
 
-  // Either reset clears the result path and both sides of the FIFO
-  assign rst_pair_n = rst_core_n && rst_fmt_n;
-
+  // Front end
   bpde_reset_sync u_rst_core_sync (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
+    .request_n  (1'b1),
     .test_mode  (test_mode),
     .rst_sync_n (rst_core_sync_n)
   );
 
+  // FIFO read side and output port. A core reset reaches them through the
+  // synchronizer, so that out_valid falls on a clk_fmt edge.
+  bpde_reset_sync u_rst_fmt_sync (
+    .clk        (clk_fmt),
+    .rst_n      (rst_fmt_n),
+    .request_n  (rst_core_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (rst_fmt_sync_n)
+  );
+
+  // Result path and FIFO write side. Either reset reaches them only through
+  // the formatter side's reset, so the write pointer clears only while the
+  // read side is held, and a formatter reset drops in_ready on a clk_core edge.
   bpde_reset_sync u_rst_path_sync (
     .clk        (clk_core),
-    .rst_n      (rst_pair_n),
+    .rst_n      (1'b1),
+    .request_n  (rst_fmt_sync_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_path_sync_n)
   );
 
-  bpde_reset_sync u_rst_fmt_sync (
-    .clk        (clk_fmt),
-    .rst_n      (rst_pair_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (rst_fmt_sync_n)
-  );
+  // in_ready and the credits also take the core reset at once
+  assign rst_ready_n = rst_core_sync_n && rst_path_sync_n;
 
   assign scan_out = '0;
 
@@ -105,7 +119,7 @@ module bedstraw_pde #(
   ) u_in_port (
     .clk            (clk_core),
     .rst_core_n     (rst_core_sync_n),
-    .rst_path_n     (rst_path_sync_n),
+    .rst_path_n     (rst_ready_n),
     .scan_en        (scan_en),
     .in_valid       (in_valid),
     .in_ready       (in_ready),

@@ -20,6 +20,7 @@ module bedstraw_pde_tb;
   localparam int  BLOCK_CYCLES     = 200;
   localparam int  QUIET_CYCLES     = 120;
   localparam int  RELEASE_EDGES    = 3;
+  localparam int  RESET_EDGES      = 3;
   localparam real FMT_PERIOD_NS    = 10.0;
   localparam real RESET_HOLD_NS    = 160.0;
 
@@ -45,6 +46,7 @@ module bedstraw_pde_tb;
   logic        out_ready  = 1'b0;
   logic [67:0] out_data;
   logic [7:0]  scan_out;
+  logic        test_mode  = 1'b0;
 
   bedstraw_pde dut (
     .clk_core   (clk_core),
@@ -53,7 +55,7 @@ module bedstraw_pde_tb;
     .in_valid   (in_valid),
     .in_ready   (in_ready),
     .in_data    (in_data),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_en    (1'b0),
     .scan_in    (8'h00),
     .scan_out   (scan_out),
@@ -176,6 +178,20 @@ module bedstraw_pde_tb;
   bit          garbage_stop     = 1'b0;
   bit          garbage_done     = 1'b1;
 
+  int          full_stall_word    = -1;
+  bit          full_stall_pending = 1'b0;
+
+  realtime     core_reset_time  = -1.0;
+  realtime     fmt_reset_time   = -1.0;
+  longint      core_fall_cycle  = 0;
+  longint      fmt_fall_cycle   = 0;
+  int          window_ptr       = 0;
+  int          window_end       = 0;
+  bit          window_ignore    = 1'b0;
+  longint      window_accepts   = 0;
+  longint      window_results   = 0;
+  bit          event_taken      = 1'b0;
+
   int          sweep_bins_assert [0:7];
   int          sweep_bins_core   [0:7];
 
@@ -189,6 +205,16 @@ module bedstraw_pde_tb;
 
   function automatic bit in_reset();
     return !rst_core_n || !rst_fmt_n;
+  endfunction
+
+  // The other domain's reset reaches in_ready and out_valid through a
+  // synchronizer, so both may stay high up to the third edge of their clock
+  function automatic bit core_window();
+    return rst_core_n && !rst_fmt_n && !test_mode && core_cycle + 1 - core_fall_cycle <= RESET_EDGES;
+  endfunction
+
+  function automatic bit fmt_window();
+    return !rst_core_n && rst_fmt_n && !test_mode && fmt_cycle + 1 - fmt_fall_cycle <= RESET_EDGES;
   endfunction
 
   function automatic bit is_config(input logic [71:0] word);
@@ -257,6 +283,8 @@ module bedstraw_pde_tb;
     $display("summary: test %s, case %s, %0d words accepted (%0d random), %0d results checked, %0d dropped by resets, %0d ignored, %0d resets, at most %0d results outstanding",
              test_name, case_name, accept_count, garbage_count, results_checked,
              results_dropped, results_ignored, resets_applied, outstanding_max);
+    $display("reset edges: %0d words taken in a formatter reset, %0d results in a core reset",
+             window_accepts, window_results);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -378,16 +406,22 @@ module bedstraw_pde_tb;
       released_recently = 1'b0;
     end
 
-    if (in_reset()) begin
+    if (in_reset() && !core_window()) begin
       if ($realtime > reset_assert_time && in_ready) begin
         fail("in_ready high while a reset is asserted");
       end
-    end else if (released_recently && in_ready) begin
+    end else if (released_recently && in_ready && !test_mode) begin
       fail($sformatf("in_ready high on core edge %0d after a reset release",
                      core_cycle + 1 - release_cycle));
     end else if (in_valid && in_ready) begin
       accept_flag = 1'b1;
       on_accept();
+
+      // Taken in a formatter reset's first edges, so its result is lost
+      if (in_reset()) begin
+        drop_lost();
+        window_accepts++;
+      end
     end
 
     if (in_valid && core_cycle - last_progress > STALL_LIMIT) begin
@@ -449,11 +483,32 @@ module bedstraw_pde_tb;
     exp_ptr++;
   endtask
 
+  // A result taken in a core reset's first clk_fmt edges is delivered, and is
+  // the oldest of those that the reset would discard
+  task automatic on_window_result(input logic [67:0] data);
+    if (window_ignore) begin
+      results_ignored++;
+    end else if (window_ptr < window_end && data === exp_data[window_ptr]) begin
+      window_ptr++;
+      window_results++;
+      results_checked++;
+      results_dropped--;
+    end else begin
+      fail($sformatf("result %h taken during a core reset is not the oldest one outstanding", data));
+    end
+  endtask
+
   always @(fmt_sample) begin
     bit transfer;
 
     transfer = out_valid && out_ready;
-    if (in_reset()) begin
+    if (in_reset() && fmt_window()) begin
+      if (transfer) begin
+        on_window_result(out_data);
+      end
+      out_seen     = 1'b0;
+      hold_pending = 1'b0;
+    end else if (in_reset()) begin
       if ($realtime > reset_assert_time && out_valid) begin
         fail("out_valid high while a reset is asserted");
       end
@@ -477,6 +532,27 @@ module bedstraw_pde_tb;
       held_data    = out_data;
     end
     reset_since_hold = 1'b0;
+  end
+
+  // ==========================================================================
+  // Port flops around resets
+  // ==========================================================================
+
+  // in_ready and out_valid leave flops of their own domains, so they change
+  // only on an edge of their clock or at once when their own domain's reset
+  // pin falls. With test_mode high either reset pin acts on both directly.
+  always @(in_ready) begin
+    if ($realtime > 0.0 && $realtime != core_edge_time && $realtime != core_reset_time
+        && !(test_mode && $realtime == fmt_reset_time)) begin
+      fail($sformatf("in_ready changed %.3f ns after a clk_core edge", $realtime - core_edge_time));
+    end
+  end
+
+  always @(out_valid) begin
+    if ($realtime > 0.0 && $realtime != fmt_edge_time && $realtime != fmt_reset_time
+        && !(test_mode && $realtime == core_reset_time)) begin
+      fail($sformatf("out_valid changed %.3f ns after a clk_fmt edge", $realtime - fmt_edge_time));
+    end
   end
 
   // ==========================================================================
@@ -546,12 +622,19 @@ module bedstraw_pde_tb;
     if (kind == RESET_FMT || kind == RESET_BOTH) rst_fmt_n = 1'b0;
     reset_assert_time = $realtime;
     reset_since_hold  = 1'b1;
+    core_fall_cycle   = core_cycle;
+    fmt_fall_cycle    = fmt_cycle;
+    if (kind == RESET_CORE || kind == RESET_BOTH) core_reset_time = $realtime;
+    if (kind == RESET_FMT || kind == RESET_BOTH) fmt_reset_time = $realtime;
     resets_applied++;
+    window_ptr    = exp_ptr;
+    window_ignore = restart || !checking;
     if (restart) begin
       start_segment(segment_limit);
     end else begin
       drop_lost();
     end
+    window_end = exp_ptr;
 
     core_phase = $realtime - core_edge_time;
     fmt_phase  = $realtime - fmt_edge_time;
@@ -641,6 +724,21 @@ module bedstraw_pde_tb;
       @(core_drive);
       if (accept_count != start_count) break;
       waited++;
+
+      // A full FIFO and output register with out_ready low must keep every
+      // result and resume once out_ready rises
+      if (full_stall_pending && waited >= BLOCK_CYCLES) begin
+        outstanding = exp_acc_ptr - exp_ptr;
+        if (outstanding != FIFO_DEPTH + 1 || !out_valid) begin
+          fail($sformatf("stall: input blocked with %0d results outstanding and out_valid %b",
+                         outstanding, out_valid));
+        end else begin
+          $display("input blocked by credits: %0d results outstanding, out_ready raised",
+                   outstanding);
+        end
+        full_stall_pending = 1'b0;
+        sink_mode          = SINK_RANDOM;
+      end
       if (pending_kind != RESET_NONE && waited >= (pending_blocked ? BLOCK_CYCLES : pending_delay)) begin
         if (phase_matches(pending_core_offset, pending_fmt_offset)) begin
           if (pending_blocked) begin
@@ -677,6 +775,7 @@ module bedstraw_pde_tb;
   // while the reset is asserted or in the first cycle after it ends.
   task automatic case_event(input logic [3:0] code, input int index);
     reset_kind_t kind;
+    longint      start_count;
 
     case (code)
       4'd1:    kind = event_kind_1;
@@ -692,6 +791,7 @@ module bedstraw_pde_tb;
     repeat (pick(24)) @(core_drive);
     wait_phase(random_core_offset(), random_fmt_offset());
     assert_reset(kind, 1'b0);
+    start_count = accept_count;
     if (pick(2) == 1) begin
       in_data      <= in_raw[index + 1][71:0];
       in_valid     <= 1'b1;
@@ -700,6 +800,13 @@ module bedstraw_pde_tb;
     end
     #(RESET_HOLD_NS);
     release_reset();
+
+    // A formatter reset may still take the word on its first edges
+    event_taken = accept_count != start_count;
+    if (event_taken) begin
+      in_valid    <= 1'b0;
+      offer_index = -1;
+    end
   endtask
 
   task automatic play_words(input int words);
@@ -712,7 +819,10 @@ module bedstraw_pde_tb;
       end
       word_hook(k);
       idle_gap();
-      offer_word(entry[71:0], k);
+      if (!event_taken) begin
+        offer_word(entry[71:0], k);
+      end
+      event_taken = 1'b0;
     end
     in_valid <= 1'b0;
   endtask
@@ -809,12 +919,42 @@ module bedstraw_pde_tb;
   endtask
 
   // ==========================================================================
+  // Test mode
+  // ==========================================================================
+
+  // The reset pins act directly when test_mode is high, so in_ready must rise
+  // within two clk_core edges after a core reset ends, ahead of the third
+  // edge that the synchronized release allows at the earliest.
+  int bypass_edges = -1;
+
+  always @(core_sample) begin
+    if (test_mode) begin
+      if (in_reset()) begin
+        if (!rst_core_n) bypass_edges = 0;
+      end else if (bypass_edges >= 0) begin
+        bypass_edges++;
+        if (in_ready) begin
+          bypass_edges = -1;
+        end else if (bypass_edges > 2) begin
+          fail("in_ready still low two clk_core edges after a core reset in test mode");
+          bypass_edges = -1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
   // Run plans
   // ==========================================================================
 
   int fmt_plan [0:3];
 
   task automatic word_hook(input int k);
+    if (k == full_stall_word) begin
+      sink_mode          = SINK_LOW;
+      full_stall_pending = 1'b1;
+      $display("word %0d: out_ready held low until the input blocks", k);
+    end
     if (test_name == "reset_fmt") begin
       if (k == fmt_plan[0]) begin
         // FIFO full, credits spent and out_ready low, then full rate
@@ -907,6 +1047,20 @@ module bedstraw_pde_tb;
         garbage_kind   = (test_name == "reset_core") ? RESET_CORE : RESET_BOTH;
         event_kind_1   = garbage_kind;
         event_kind_3   = garbage_kind;
+        gap_percent    = 20;
+        gap_max        = 4;
+        sink_mode      = SINK_RANDOM;
+        ready_percent  = 80;
+        stall_permille = 10;
+        stall_max      = 60;
+        fmt_drift      = 1'b1;
+      end
+      "test_mode": begin
+        // scan capture: test_mode high, scan_en low
+        case_name      = "resets";
+        test_mode      = 1'b1;
+        use_garbage    = 1'b1;
+        garbage_kind   = RESET_CORE;
         gap_percent    = 20;
         gap_max        = 4;
         sink_mode      = SINK_RANDOM;
@@ -1014,6 +1168,9 @@ module bedstraw_pde_tb;
     $display("test %s, seed %0d, clk_core %.3f ns, clk_fmt %.3f ns", test_name, seed,
              core_period_ns, FMT_PERIOD_NS);
     load_vectors();
+    if (test_name == "backpressure") begin
+      full_stall_word = (exp_count > 200) ? exp_index[200] : -1;
+    end
 
     fork
       run_core_clock();

@@ -6,6 +6,7 @@ module bpde_result_fifo_tb;
 
   localparam int DEPTH = 20;
   localparam int RESET_FMT_CYCLES = 16;
+  localparam int RESET_EDGES = 3;
 
   // ==========================================================================
   // Clocks and resets as the top builds them
@@ -17,7 +18,6 @@ module bpde_result_fifo_tb;
   logic    clk_fmt;
   logic    rst_core_n;
   logic    rst_fmt_n;
-  logic    rst_pair_n;
   logic    rst_wr_n;
   logic    rst_rd_n;
 
@@ -32,20 +32,20 @@ module bpde_result_fifo_tb;
     forever #(fmt_half) clk_fmt = ~clk_fmt;
   end
 
-  assign rst_pair_n = rst_core_n & rst_fmt_n;
+  bpde_reset_sync u_rst_fmt_sync (
+    .clk        (clk_fmt),
+    .rst_n      (rst_fmt_n),
+    .request_n  (rst_core_n),
+    .test_mode  (1'b0),
+    .rst_sync_n (rst_rd_n)
+  );
 
   bpde_reset_sync u_rst_path_sync (
     .clk        (clk_core),
-    .rst_n      (rst_pair_n),
+    .rst_n      (1'b1),
+    .request_n  (rst_rd_n),
     .test_mode  (1'b0),
     .rst_sync_n (rst_wr_n)
-  );
-
-  bpde_reset_sync u_rst_fmt_sync (
-    .clk        (clk_fmt),
-    .rst_n      (rst_pair_n),
-    .test_mode  (1'b0),
-    .rst_sync_n (rst_rd_n)
   );
 
   // ==========================================================================
@@ -96,6 +96,7 @@ module bpde_result_fifo_tb;
   int          writes;
   int          reads;
   int          returns;
+  int          false_returns;
   int          passed;
   int          failed;
   int          shown;
@@ -112,15 +113,31 @@ module bpde_result_fifo_tb;
     end
   endtask
 
-  // Writer: the result path, which holds one credit per free entry
+  // Writer: the result path, which holds one credit per free entry. Every
+  // word not read when the read side entered reset is lost with the write
+  // side's reset.
   always @(posedge clk_core or negedge rst_wr_n) begin
     if (!rst_wr_n) begin
       credits = DEPTH;
       wr_en <= 1'b0;
+      expected.delete();
+      writes = 0;
+      reads = 0;
+      returns = 0;
     end else begin
-      if (credit_return) begin
+      // The read code's reset can reach the credit logic for a few edges
+      // before the write side's reset does
+      if (credit_return && !rst_rd_n) begin
+        false_returns++;
+        if (false_returns > RESET_EDGES) begin
+          fail($sformatf("%0d credit returns with the read side in reset", false_returns));
+        end
+      end else if (credit_return) begin
         credits++;
         returns++;
+      end
+      if (rst_rd_n) begin
+        false_returns = 0;
       end
       if (credits > DEPTH) begin
         fail($sformatf("%0d credits, more than the depth", credits));
@@ -193,6 +210,45 @@ module bpde_result_fifo_tb;
     end
   end
 
+  // The write side may enter reset only once the read side is held, so that
+  // the cleared write code never reaches a running read side
+  realtime read_reset_time = -1.0;
+
+  always @(negedge rst_rd_n) begin
+    read_reset_time = $realtime;
+  end
+
+  always @(negedge rst_wr_n) begin
+    if (rst_rd_n !== 1'b0 || read_reset_time >= $realtime) begin
+      fail("write side reset while the read side runs");
+    end
+  end
+
+  // The write side follows on the third clk_core edge at the latest
+  int read_only_edges = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_rd_n === 1'b0 && rst_wr_n === 1'b1) begin
+      read_only_edges++;
+      if (read_only_edges > RESET_EDGES) begin
+        fail($sformatf("write side still running %0d clk_core edges after the read side's reset",
+                       read_only_edges));
+      end
+    end else begin
+      read_only_edges = 0;
+    end
+  end
+
+  logic [5:0] seen_write_code = '0;
+
+  always @(u_fifo.write_code) begin
+    if ($countones(u_fifo.write_code ^ seen_write_code) > 1 && rst_rd_n !== 1'b0) begin
+      fail($sformatf("write code %b after %b while the read side runs", u_fifo.write_code,
+                     seen_write_code));
+    end
+    seen_write_code = u_fifo.write_code;
+  end
+
   always @(negedge clk_fmt) begin
     out_ready <= !hold_ready && ($urandom_range(0, 99) < ready_percent);
   end
@@ -227,8 +283,9 @@ module bpde_result_fifo_tb;
     end
   endtask
 
-  // Asserts one raw reset between edges for its minimum length or longer.
-  // Every word written before it is lost.
+  // Asserts one raw reset between edges for its minimum length or longer, in
+  // cycles of the slower clock. Words read before the read side enters reset
+  // are checked, and the writer drops the rest.
   task automatic reset_one(input bit formatter);
     int length;
     length = RESET_FMT_CYCLES + $urandom_range(0, 8);
@@ -238,18 +295,14 @@ module bpde_result_fifo_tb;
     end else begin
       rst_core_n = 1'b0;
     end
-    #(1ps);
-    expected.delete();
-    writes = 0;
-    reads = 0;
-    returns = 0;
-    run_for(length * 2 * fmt_half);
+    run_for(length * 2 * (fmt_half > core_half ? fmt_half : core_half));
     rst_core_n = 1'b1;
     rst_fmt_n = 1'b1;
   endtask
 
   // Fills all twenty entries with the formatter stalled, then drains. The
-  // output register holds one more word, whose read returned a credit.
+  // output register holds one more word, whose read returned a credit, so the
+  // write pointer has gone exactly one lap ahead of the read pointer.
   task automatic fill_and_drain();
     hold_ready = 1'b1;
     write_percent = 100;
@@ -260,7 +313,30 @@ module bpde_result_fifo_tb;
     if (!out_valid) begin
       fail("full FIFO shows no word");
     end
+    if (rd_empty) begin
+      fail("full FIFO reads as empty");
+    end
+    if (u_fifo.write_pointer.row != u_fifo.read_pointer.row
+        || u_fifo.write_pointer.lap == u_fifo.read_pointer.lap) begin
+      fail($sformatf("full FIFO with write pointer %0d.%0d and read pointer %0d.%0d",
+                     u_fifo.write_pointer.lap, u_fifo.write_pointer.row,
+                     u_fifo.read_pointer.lap, u_fifo.read_pointer.row));
+    end
+
+    // A long stall changes nothing
+    run_for(200 * 2 * fmt_half);
+    if (credits != 0 || expected.size() != DEPTH + 1 || !out_valid || rd_empty) begin
+      fail($sformatf("stalled full FIFO: %0d credits, %0d words held", credits, expected.size()));
+    end
     settle();
+  endtask
+
+  // Full FIFO from every pointer state. Each fill moves both pointers by 21
+  // steps, which visits all 40 states in 40 fills.
+  task automatic fill_every_state();
+    for (int fill = 0; fill < 2 * DEPTH; fill++) begin
+      fill_and_drain();
+    end
   endtask
 
   task automatic traffic(input realtime duration);
@@ -289,6 +365,7 @@ module bpde_result_fifo_tb;
     fmt_periods = '{10.0, 3.3, 37.0, 7.04, 7.05, 5.0};
     passed = 0;
     failed = 0;
+    false_returns = 0;
     shown = 0;
     sequence_number = 0;
     hold_ready = 1'b0;
@@ -326,7 +403,11 @@ module bpde_result_fifo_tb;
       ready_percent = 100;
       run_for(10 * 2 * core_half);
       settle();
-      fill_and_drain();
+      if (round == 0) begin
+        fill_every_state();
+      end else begin
+        fill_and_drain();
+      end
 
       // Random traffic, with each reset alone in mid-traffic
       traffic(20000 * 2 * core_half);
