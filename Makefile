@@ -155,6 +155,68 @@ unit:
 	done
 
 # ============================================================================
+# Gate-level reset and scan simulations
+# ============================================================================
+
+.PHONY: reset4 scan-shift scan-shift-case
+
+# Four-state reset simulation in Icarus. Icarus 13 rejects the RTL's keyed
+# assignment patterns and unpacked array parameters, so the synthesized
+# netlist runs with the kit's cell models instead.
+RESET4_BUILD    = $(CURDIR)/build/reset4
+RESET4_NETLIST ?= $(RESULTS)/1_2_yosys.v
+RESET4_DEFINES ?=
+RESET4_ARGS    ?= +scan_out_tied
+RESET4_SEED    ?= 1
+
+reset4:
+	test -f $(RESET4_NETLIST) || { echo "reset4: no netlist $(RESET4_NETLIST)"; exit 1; }
+	mkdir -p $(RESET4_BUILD)
+	iverilog -g2012 -DFUNCTIONAL $(RESET4_DEFINES) -s bpde_reset4_tb -o $(RESET4_BUILD)/reset4.vvp \
+	  tests/reset4/bpde_reset4_tb.sv $(RESET4_NETLIST) $(KIT_MODELS) > $(RESET4_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(RESET4_BUILD)/build.log; exit 1; }
+	vvp -n $(RESET4_BUILD)/reset4.vvp +seed=$(RESET4_SEED) $(RESET4_ARGS) > $(RESET4_BUILD)/reset4.log; \
+	  status=$$?; cat $(RESET4_BUILD)/reset4.log; test $$status -eq 0
+	grep -Eq '^[1-9][0-9]* passed, 0 failed$$' $(RESET4_BUILD)/reset4.log
+
+# Scan shift through every chain in Verilator, with cells built from the
+# kit's Liberty and the SRAM's own model. Icarus with the kit's cell models
+# loses bits wherever a flop's clock arrives more gates after its
+# predecessor's.
+SCAN_BUILD    = $(CURDIR)/build/scan
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CHAINS  ?= $(RESULTS)/scan_chains.txt
+SCAN_TOP     ?= bedstraw_pde
+SCAN_JOBS    ?= 4
+SCAN_LIBERTY  = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SCAN_SRAM     = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+                $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+scan-shift:
+	test -f $(SCAN_NETLIST) || { echo "scan-shift: no netlist $(SCAN_NETLIST)"; exit 1; }
+	test -f $(SCAN_CHAINS) || { echo "scan-shift: no chain list $(SCAN_CHAINS)"; exit 1; }
+	rm -rf $(SCAN_BUILD)
+	mkdir -p $(SCAN_BUILD)
+	$(YOSYS) -q -p 'read_liberty -ignore_miss_func $(SCAN_LIBERTY); write_verilog -noattr $(SCAN_BUILD)/cells.v'
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  -j $(SCAN_JOBS) -DSCAN_TOP=$(SCAN_TOP) --top-module bpde_scan_tb -Mdir $(SCAN_BUILD)/obj \
+	  tests/scan/bpde_scan_tb.sv tests/scan/bpde_scan_gates.sv $(SCAN_BUILD)/cells.v $(SCAN_SRAM) \
+	  $(SCAN_NETLIST) > $(SCAN_BUILD)/build.log 2>&1 || { tail -20 $(SCAN_BUILD)/build.log; exit 1; }
+	$(SCAN_BUILD)/obj/Vbpde_scan_tb +chains=$(SCAN_CHAINS) > $(SCAN_BUILD)/scan.log; \
+	  status=$$?; cat $(SCAN_BUILD)/scan.log; test $$status -eq 0
+	grep -Eq '^8 passed, 0 failed$$' $(SCAN_BUILD)/scan.log
+
+# The same bench on a small stitched netlist of the kit's scan flops, and
+# with SCAN_BROKEN=1 on a copy with three damaged chains, which must fail
+SCAN_CASE   = $(CURDIR)/build/scan-case
+SCAN_BROKEN ?= 0
+
+scan-shift-case:
+	python3 tests/scan/scan_case.py $(SCAN_CASE) $(if $(filter 1,$(SCAN_BROKEN)),--broken)
+	$(MAKE) --no-print-directory scan-shift SCAN_TOP=bpde_scan_case SCAN_BUILD=$(SCAN_CASE)/sim \
+	  SCAN_NETLIST=$(SCAN_CASE)/scan_case.v SCAN_CHAINS=$(SCAN_CASE)/scan_case.chains
+
+# ============================================================================
 # Reference model and error bounds
 # ============================================================================
 
@@ -182,7 +244,42 @@ coeffs-check:
 # ============================================================================
 
 signoff-function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff-function
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/signoff-function
+
+# ============================================================================
+# Full sign-off
+# ============================================================================
+
+# Every result is rebuilt to GDS, the sign-off command judges it, and the
+# project's own scripts follow. Both parts run even when the first fails.
+SIGNOFF_OWN = check-final clock-leaf scan-shift reset4 latency
+
+.PHONY: signoff signoff-run signoff-own check-final clock-leaf power-sources
+
+signoff: final
+	$(MAKE) --no-print-directory signoff-run; run=$$?; \
+	$(MAKE) --no-print-directory signoff-own; own=$$?; \
+	test $$run -eq 0 -a $$own -eq 0
+
+signoff-run:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+
+signoff-own:
+	LOG_DIR=build/signoff/own tools/run_ci.sh $(SIGNOFF_OWN)
+
+check-final:
+	$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(RESULTS)/6_final.odb
+
+CLOCK_STAGE ?= 6_final
+
+clock-leaf:
+	CLOCK_DATABASE=$(RESULTS)/$(CLOCK_STAGE).odb \
+	$(OPENROAD) -exit -no_init -no_splash tools/check_clock_leaf.tcl
+
+# Feed points for the static drop analysis, from the floorplan's grid
+power-sources:
+	SOURCES_DATABASE=$(RESULTS)/2_floorplan.odb SOURCES_FILE=signoff/$(DESIGN).power.toml \
+	$(OPENROAD) -exit -no_init -no_splash tools/power_sources.tcl
 
 # ============================================================================
 # Continuous integration

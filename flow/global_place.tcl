@@ -15,5 +15,5 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Port buffers join the supply nets
-global_connect
+# Scan chains, stitched now that every flop has its place
+source [file join [file dirname [info script]] scan_stitch.tcl]

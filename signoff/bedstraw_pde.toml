@@ -2,7 +2,7 @@
 # bedstraw_pde.toml: sign-off configuration of the base revision
 # ============================================================================
 
-include = "signoff/bedstraw_pde.limits.toml"
+include = ["signoff/bedstraw_pde.limits.toml", "signoff/bedstraw_pde.power.toml"]
 design  = "design.json"
 patience = 4
 
@@ -35,3 +35,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops and the chains are stitched after synthesis"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+
+[[coverage.exclude]]
+module = "bpde_solver"
+text   = ["assign power_sum = divisor_10[19]"]
+reason = "no pixel gives a negative divisor: t11 >= 0, and the deorientation unit gives t22r >= t33r for every input in range, since its C x + S |y| is nonnegative for all |x| <= 25575 and |y| <= 51150; then c0 > 0 gives s > t22r - t33r when pvc > 0 and s = t11 otherwise, and c0 <= 0 gives 2a <= t22r + t33r and so d >= 0 in every volume model; the divider's unit bench drives negative divisors"

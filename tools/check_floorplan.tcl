@@ -683,20 +683,131 @@ check scan-flops {
   list [expr {$scan > 0 && $plain eq "" && $enable_faults == 0}] $detail
 }
 
-# Chains are checked once scan_in drives them
+# Each chain is traced from its scan_in pin through repair buffers, flop by
+# flop, to its scan_out pin. Every step must reach exactly one scan input.
+proc scan_successors {net} {
+  set found {}
+  set pending [list $net]
+  while {$pending ne ""} {
+    set pending [lassign $pending current]
+    foreach bterm [$current getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin  [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        lappend found [list flop $inst]
+        continue
+      }
+      set lib_cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+      if {$lib_cell ne "" && [get_property $lib_cell is_buffer]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
 check scan-chains {
   set stitched 0
   for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    if {$net ne "NULL" && [llength [$net getITerms]] > 0} {
+    if {$net ne "NULL" && [scan_successors $net] ne ""} {
       incr stitched
     }
   }
   if {$stitched == 0} {
-    list skip "no scan_in bit drives a scan flop, the chains are not stitched yet"
-  } else {
-    list 0 "$stitched of $scan_chain_count chains stitched, chain tracing is not written yet"
+    return [list 0 "no scan_in bit reaches a scan flop, the chains are not stitched"]
   }
+
+  set faults {}
+  set seen [dict create]
+  set lengths {}
+  set core_width [expr {[$core xMax] - [$core xMin]}]
+  set west_limit [expr {[$core xMin] + $core_width / 10}]
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set expected_clock [expr {$chain == $scan_chain_count - 1 ? "clk_fmt" : "clk_core"}]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    set end ""
+    while {1} {
+      set next [scan_successors $net]
+      if {[llength $next] != 1} {
+        lappend faults "chain $chain: [llength $next] scan inputs after flop [llength $flops]"
+        break
+      }
+      lassign [lindex $next 0] kind object
+      if {$kind eq "port"} {
+        set end $object
+        break
+      }
+      if {[dict exists $seen $object]} {
+        lappend faults "chain $chain: [$object getName] met twice"
+        break
+      }
+      dict set seen $object $chain
+      lappend flops $object
+      set net [[$object findITerm Q] getNet]
+    }
+    lappend lengths [llength $flops]
+    if {$end ne "" && $end ne "scan_out\[$chain\]"} {
+      lappend faults "chain $chain ends at $end"
+    }
+    if {$flops eq ""} {
+      continue
+    }
+
+    foreach inst $flops {
+      set clocks {}
+      foreach clock [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks] {
+        lappend clocks [get_name $clock]
+      }
+      if {$clocks ne $expected_clock} {
+        lappend faults "chain $chain: [$inst getName] on '$clocks', not $expected_clock"
+        break
+      }
+    }
+    set last [lindex $flops end]
+    if {[string match *sync* [$last getName]]} {
+      lappend faults "chain $chain ends on synchronizer flop [$last getName]"
+    }
+    if {$chain != $scan_chain_count - 1} {
+      foreach inst [list [lindex $flops 0] $last] {
+        if {[lindex [$inst getLocation] 0] > $west_limit} {
+          lappend faults "chain $chain: end flop [$inst getName] lies east of the west tenth"
+        }
+      }
+    }
+  }
+
+  set total 0
+  foreach register [all_registers -edge_triggered] {
+    set inst [sta::sta_to_db_inst $register]
+    if {[$inst findITerm SCE] ne "NULL"} {
+      incr total
+      if {![dict exists $seen $inst]} {
+        lappend faults "[$inst getName] is on no chain"
+      }
+    }
+  }
+  if {[llength $faults] > 3} {
+    set faults [concat [lrange $faults 0 2] [list "[expr {[llength $faults] - 3}] more faults"]]
+  }
+  set detail "$scan_chain_count chains of [join $lengths {, }] flops, [dict size $seen] of $total scan flops"
+  if {$faults ne ""} {
+    append detail ": [join $faults {; }]"
+  }
+  list [expr {$faults eq ""}] $detail
 }
 
 finish

@@ -7,7 +7,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-LOG_DIR=build/ci
+LOG_DIR=${LOG_DIR:-build/ci}
 mkdir -p "$LOG_DIR"
 
 passed=0
