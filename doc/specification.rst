@@ -695,3 +695,29 @@ for the tree, so leaves are clustered by 8 at most and the root is buffered
 every 100 um. Clock gates (sg13g2_slgcp_1, test enable from ``scan_en``) sit
 in front of register groups that load once per pixel, the result FIFO's
 rows included.
+
+The late change's three flops join a free-running clk_core leaf beside the
+solver's branch register (u_solver/surface_2). After the tree is built, that
+register and its two nearest neighbours on its leaf move to a leaf of their
+own (clkbuf_late_change), driven from the same parent, so the leaf has five
+spare sinks under the fanout limit.
+
+12.6 Scan chains
+----------------
+
+Every flop is a scan flop (sg13g2_sdfrbpq_1). The chains are stitched after
+global placement, by location, as listed in the following table.
+
+=======  ========  ===============================================================
+Chain    Clock     Flops
+=======  ========  ===============================================================
+0 to 6   clk_core  The clk_core flops in seven horizontal bands of equal count,
+                   chain 0 southmost. Each chain runs east along the lower half
+                   of its band and returns west along the upper half.
+7        clk_fmt   The clk_fmt flops at the east end, in the same pattern.
+=======  ========  ===============================================================
+
+No chain mixes clocks, so no lockup latch is needed. The flop at the end of a
+chain is never part of a synchronizer, so scan_out never samples a flop that
+may go metastable. scan_out leaves the last flop through a buffer of its own.
+The chain lengths of a database are written to scan_chains.txt beside it.

@@ -146,15 +146,15 @@ Formatter reset alone          As above
 Both resets                    As above
 =============================  ===========================================
 
-At the last run all five passed in about 40 s, on the synthesized netlist and
-on netlists written from the scan-stitched databases after placement and
-after the clock tree. The check was seen to fail with
+At the last run all five passed, in 34 s on the synthesized netlist and in
+62 s on a netlist written from the scan-stitched database after the clock
+tree. The check was seen to fail with
 ``RESET4_DEFINES=-DRESET4_LOSE_RESET``, which forces the out_valid flop's
-inverted reset inactive: ``out_valid`` was unknown in the first reset and
-high in the formatter reset, and 17 results came out after the release
-instead of 16. With the third edge of section 10.2 taken as the first,
-``in_ready`` was high in a formatter reset and ``out_valid`` in a core reset.
-No netlist after routing has been simulated.
+inverted reset inactive in the synthesized netlist: ``out_valid`` was unknown
+in the first reset and high in a core reset, and 17 results came out after
+three of the releases instead of 16. With the third edge of section 10.2
+taken as the first, ``in_ready`` was high in a formatter reset and
+``out_valid`` in a core reset. No netlist after routing has been simulated.
 
 3.2 Scan shift simulation
 -------------------------
@@ -167,7 +167,9 @@ Verilator, with cell models that Yosys builds from the kit's typical Liberty,
 the clock gate models of ``tests/scan/bpde_scan_gates.sv`` (read_liberty
 leaves them out) and the SRAM's model from the kit. Icarus with the kit's
 cell models is not used, because its flops change Q with no delay and a flop
-whose clock passes more gates than its predecessor's takes the new bit.
+whose clock passes more gates than its predecessor's takes the new bit. On
+the netlist with its clock tree, 7 of the 8 chains came out 9 to 69 flops
+short that way.
 
 test_mode and scan_en are high, both clocks run at the 40 ns shift period
 and both reset pins are high. Each chain is flushed with zeros, then takes a
@@ -180,7 +182,7 @@ not parse fails the run.
 
 ``make scan-shift-case`` runs the same bench on a small netlist that
 ``tests/scan/scan_case.py`` writes: eight chains of 4 to 12 sg13g2_sdfrbpq_1
-on clock leaves of one to eight buffers, some behind a clock gate, and one
+on clock leaves two to eight buffers deep, some behind a clock gate, and one
 SRAM. It passes. With ``SCAN_BROKEN=1`` chain 3 is cut, chain 5 skips a flop
 and chain 6 inverts, and the run fails on exactly those three chains (5
 passed, 3 failed). Icarus with the kit's models gave 7 of the 8 good chains
@@ -299,9 +301,10 @@ repository.
 6. Not yet run
 ==============
 
-Gate-level simulation of the synthesized and final netlists,
-equivalence, the four-state simulation of the reset, and the scan shift
-simulation through the chains have not been run. Synthesis warns of undriven
+The testbench has not been run on the synthesized or final netlists, and
+equivalence has not been run. The reset and scan shift simulations of
+sections 3.1 and 3.2 have run on netlists up to the clock tree only, not on
+the final netlist. Synthesis warns of undriven
 wires in the coefficient functions of ``bpde_coeff_pkg``; the deorientation
 unit's standalone netlist was simulated against its unit bench (221,376
 checks passed), but the whole engine's netlist was not.
