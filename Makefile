@@ -85,6 +85,7 @@ layout-image:
 CHECK_DATABASE ?= $(RESULTS)/3_place.odb
 CHECK_SETTINGS ?= $(OBJECTS)/vars.tcl
 CHECK_LEGAL    ?= 1
+CHECK_UTILIZATION ?= 1
 
 .PHONY: check-floorplan signoff-early global-place flow-ci
 
@@ -93,6 +94,7 @@ check-floorplan:
 	CHECK_DATABASE=$(CHECK_DATABASE) \
 	CHECK_SETTINGS=$(CHECK_SETTINGS) \
 	CHECK_LEGAL=$(CHECK_LEGAL) \
+	CHECK_UTILIZATION=$(CHECK_UTILIZATION) \
 	CHECK_REPORTS=$(CURDIR)/build/flow/check/$(FLOW_VARIANT) \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(NUM_CORES) tools/check_floorplan.tcl
 
@@ -261,14 +263,20 @@ signoff: final
 	$(MAKE) --no-print-directory signoff-own; own=$$?; \
 	test $$run -eq 0 -a $$own -eq 0
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN)
+	$(SIGNOFF) run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) $(SIGNOFF_ARGS)
 
 signoff-own:
 	LOG_DIR=build/signoff/own tools/run_ci.sh $(SIGNOFF_OWN)
 
+# Utilization is judged on the placed database, where the specification sets
+# it, and everything else on the final one
 check-final:
-	$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(RESULTS)/6_final.odb CHECK_UTILIZATION=0
 
 CLOCK_STAGE ?= 6_final
 

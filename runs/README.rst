@@ -49,6 +49,9 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 08   08_transport_rounding.rst           placement     +0.006     0          -0.687 / -0.286  \-        \-   1,077,275     72,733 placed
 09   09_clock_tree.rst                   clock tree    +0.004     0          +0.071 / +0.047  \-        \-   \-            \-
 10   10_global_route.rst                 global route  +0.021     0          +0.071 / -0.012  0         \-   \-            \-
+11   11_scan_chains.rst                  placement     -0.231     -0.420     -0.649 / -0.268  \-        \-   1,082,772     73,078 placed
+11   11_scan_chains.rst                  clock tree    +0.010     0          +0.065 / +0.045  \-        \-   1,225,803     75,849
+11   11_scan_chains.rst                  global route  +0.031     0          +0.098 / +0.045  0         \-   1,230,535     78,069
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and

@@ -10,6 +10,7 @@ file mkdir $reports
 # A global placement is not legal yet, so its cells are held only to being
 # placed. Macros are judged on every database.
 set legal_cells [expr {[info exists ::env(CHECK_LEGAL)] ? $::env(CHECK_LEGAL) : 1}]
+set judge_utilization [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 1}]
 
 # ----------------------------------------------------------------------------
 # Targets
@@ -260,9 +261,17 @@ check utilization {
   }
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  list [expr {abs($percent - $utilization_target) <= $utilization_margin}] \
-    [format "%.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2; target %.0f +- %.0f %%)" \
-      $percent $cell_area $macro_area $core_area $utilization_target $utilization_margin]
+
+  # The target holds at placement. Later databases carry the tree and hold
+  # buffers, so their figure is reported without a verdict.
+  if {!$judge_utilization} {
+    list skip [format "%.1f %% (cells %.0f um2, macros %.0f um2); the target applies at placement" \
+      $percent $cell_area $macro_area]
+  } else {
+    list [expr {abs($percent - $utilization_target) <= $utilization_margin}] \
+      [format "%.1f %% (cells %.0f um2, macros %.0f um2, core %.0f um2; target %.0f +- %.0f %%)" \
+        $percent $cell_area $macro_area $core_area $utilization_target $utilization_margin]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -726,11 +735,10 @@ check scan-chains {
       incr stitched
     }
   }
-  if {$stitched == 0} {
-    return [list 0 "no scan_in bit reaches a scan flop, the chains are not stitched"]
-  }
-
   set faults {}
+  if {$stitched == 0} {
+    lappend faults "no scan_in bit reaches a scan flop"
+  }
   set seen [dict create]
   set lengths {}
   set core_width [expr {[$core xMax] - [$core xMin]}]
