@@ -256,7 +256,7 @@ signoff-function:
 # project's own scripts follow. Both parts run even when the first fails.
 SIGNOFF_OWN = check-final clock-leaf scan-shift reset4 latency
 
-.PHONY: signoff signoff-run signoff-own check-final clock-leaf power-sources
+.PHONY: signoff signoff-run signoff-own check-final clock-leaf clock-report power-sources
 
 signoff: final
 	$(MAKE) --no-print-directory signoff-run; run=$$?; \
@@ -283,6 +283,14 @@ CLOCK_STAGE ?= 6_final
 clock-leaf:
 	CLOCK_DATABASE=$(RESULTS)/$(CLOCK_STAGE).odb \
 	$(OPENROAD) -exit -no_init -no_splash tools/check_clock_leaf.tcl
+
+# Clock arrivals by unit, SRAM and port register, one corner a session
+CLOCK_CORNER ?= slow
+
+clock-report:
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 CLOCK_DATABASE=$(RESULTS)/$(CLOCK_STAGE).odb \
+	CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_REPORT=$(FLOW_WORK)/clock/$(CLOCK_STAGE)_$(CLOCK_CORNER).rpt \
+	$(OPENROAD) -exit -no_init -no_splash tools/clock_report.tcl
 
 # Feed points for the static drop analysis, from the floorplan's grid
 power-sources:
