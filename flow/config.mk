@@ -90,6 +90,10 @@ export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
 # ABC's buffers are dropped and repair buffers the netlist afresh.
 export REMOVE_ABC_BUFFERS  = 1
 
+# Repair keeps capacitance a fifth under each pin's limit, because the
+# extracted wires of the SRAM outputs came out 30 % above the estimate.
+export CAP_MARGIN          = 20
+
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
@@ -120,6 +124,11 @@ export HOLD_SLACK_MARGIN      = 0.05
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Repair on extracted parasitics after detailed routing. The route stage
+# drops RCX_RULES from its environment, hence the project's own variable.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/route_repair.tcl
+export ROUTE_RCX_RULES       = $(RCX_RULES)
 
 # Fill after routing uses filler cells only, since decap cells added then
 # can break spacing to the wires.

@@ -243,8 +243,10 @@ set solver_width [expr {[cell_area [unit_cells u_solver]] / ($band_height * $reg
 hold_in_region solver u_solver [list $deorient_right $band_bottom [expr {$deorient_right + $solver_width}] $band_top] \
   [registers_read_by u_cfg u_solver]
 
-# Result FIFO and output port at the east edge
-set east_units {u_result_fifo u_out_port}
+# Result FIFO, output port and the formatter side's reset synchronizer at
+# the east edge. The synchronizer would otherwise follow the reset pins west
+# and take a 1.3 mm clk_fmt wire.
+set east_units {u_result_fifo u_out_port u_rst_fmt_sync}
 set east_width [expr {[cell_area [unit_cells $east_units]] / ($band_height * $region_density)}]
 hold_in_region east $east_units [list [expr {$core_right - $edge_margin - $east_width}] $band_bottom \
   [expr {$core_right - $edge_margin}] $band_top]

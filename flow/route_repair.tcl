@@ -1,0 +1,66 @@
+# ============================================================================
+# route_repair.tcl: repair on extracted parasitics after detailed routing
+# ============================================================================
+
+# The estimates of placement and global routing left hold misses of up to
+# 0.14 ns on scan paths and SRAM outputs over their capacitance limit once
+# the routed wires were extracted. Repair runs again here on the extracted
+# design, and only the nets that it touched are routed again.
+
+# Extracted parasitics
+# The rules are nominal, and sign-off scales them by 1.12 and 0.88 at the
+# slow and fast corners, hence the hold margin of 0.08 ns below.
+set spef_file $::env(RESULTS_DIR)/5_2_route_repair.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(ROUTE_RCX_RULES)
+write_spef $spef_file
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef_file
+}
+
+# Connections before repair, by net
+set block [ord::get_db_block]
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+  }
+  dict set before [$net getName] [lsort $pins]
+}
+
+# Repair
+global_route -start_incremental
+repair_design_helper
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 0.08
+detailed_placement
+check_placement -verbose
+
+# Every net whose pins changed or moved loses its wires and is routed again
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+utl::info FLW 950 "Route repair: $rerouted nets to route again."
+
+global_route -end_incremental
+detailed_route {*}$::all_args
+global_connect
