@@ -5,7 +5,7 @@
 # The estimates of placement and global routing left hold misses of up to
 # 0.14 ns on scan paths and SRAM outputs over their capacitance limit once
 # the routed wires were extracted. Repair runs again here on the extracted
-# design, and only the nets that it touched are routed again.
+# design, and the design is routed again.
 
 # Extracted parasitics
 # The rules are nominal, and sign-off scales them by 1.12 and 0.88 at the
@@ -18,49 +18,36 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef_file
 }
 
-# Connections before repair, by net
-set block [ord::get_db_block]
-set before [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
-  }
-  dict set before [$net getName] [lsort $pins]
-}
-
 # Repair
+remove_fillers
 global_route -start_incremental
 repair_design_helper
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
 
-# Every net whose pins changed or moved loses its wires and is routed again
+# Every signal net is routed again on the updated guides. An incremental
+# route of the touched nets alone stopped on the SRAM pins' access jogs,
+# which the router reads back from the database as non-orthogonal wires
+# (DRT-1010).
+set block [ord::get_db_block]
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [[$iterm getInst] getLocation]"
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
     incr rerouted
   }
 }
 utl::info FLW 950 "Route repair: $rerouted nets to route again."
 
-global_route -end_incremental
 detailed_route {*}$::all_args
+if {[repair_antennas]} {
+  detailed_route {*}$::all_args
+}
 global_connect
