@@ -75,6 +75,11 @@ foreach slice $north_row {
 # west of the north row stays open for logic. The keep-outs are macro halos
 # rather than placement blockages, because global placement charges every
 # placement blockage to the free area of each region below (GPL-0301).
+# Where the space beside a macro stays open, cells keep 5 um from its edge,
+# since the macro's n-buried layer and wells need 3.2 um of p-well to a
+# standard cell's n-well of another net (NBL.c, NBL.d, NW.b1).
+set well_clearance [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+
 foreach row [list $south_row $north_row] {
   set spans {}
   foreach slice $row {
@@ -87,8 +92,8 @@ foreach row [list $south_row $north_row] {
     lassign [lindex $spans $index] left right inst
     set west_edge [expr {$index > 0 ? [lindex $spans $index-1 1] : [$core xMin]}]
     set east_edge [expr {$index < $last ? [lindex $spans $index+1 0] : [$core xMax]}]
-    set west [expr {[microns [expr {$left - $west_edge}]] < $macro_width ? $left - $west_edge : 0}]
-    set east [expr {[microns [expr {$east_edge - $right}]] < $macro_width ? $east_edge - $right : 0}]
+    set west [expr {[microns [expr {$left - $west_edge}]] < $macro_width ? $left - $west_edge : $well_clearance}]
+    set east [expr {[microns [expr {$east_edge - $right}]] < $macro_width ? $east_edge - $right : $well_clearance}]
 
     # OpenDB keeps a halo as a box and orders its west and east widths, so a
     # wider west gap widens the east side too. That side then reaches only
