@@ -32,8 +32,9 @@ uncertainty, with ideal clocks before the tree and propagated ones after it,
 as ``make timing`` reads it. Hold is the
 worst hold slack at the slow and the fast corner, before any hold repair up
 to run 08 and after the flow's repair in runs 09 and 10.
-Run 10 is routed globally. No run was routed in detail, so DRC counts are
-not measured yet.
+Run 10 is routed globally, and run 11 is the first routed to GDS, whose
+sign-off row gives the command's figures on extracted parasitics (DRC is the
+count of rule markers in the GDS).
 
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 Run  Record                              Stage         WNS (ns)   TNS (ns)   Hold (ns)        Overflow  DRC  Cell area     Cells
@@ -52,6 +53,8 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 11   11_scan_chains.rst                  placement     -0.231     -0.420     -0.649 / -0.268  \-        \-   1,082,772     73,078 placed
 11   11_scan_chains.rst                  clock tree    +0.010     0          +0.065 / +0.045  \-        \-   1,225,803     75,849
 11   11_scan_chains.rst                  global route  +0.031     0          +0.098 / +0.045  0         \-   1,230,535     78,069
+11   11_scan_chains.rst                  sign-off      +0.136     0          -0.136 / -0.091  0         27   1,230,573     78,067 placed
+12   12_clock_trunk.rst                  clock tree    -0.349     \-         +0.051 / +0.048  \-        \-   \-            \-
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and
