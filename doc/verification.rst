@@ -301,16 +301,16 @@ repository.
 6. Not yet run
 ==============
 
-The testbench has not been run on the synthesized or final netlists, and
-equivalence has not been run. The reset and scan shift simulations of
-sections 3.1 and 3.2 have run on netlists up to the clock tree only, not on
-the final netlist. Synthesis warns of undriven
-wires in the coefficient functions of ``bpde_coeff_pkg``; the deorientation
-unit's standalone netlist was simulated against its unit bench (221,376
-checks passed), but the whole engine's netlist was not.
+The testbench has run on the synthesized and final netlists, and equivalence
+and the RTL comparison have passed, in the sign-off run of run 11. The RTL
+comparison rests on 20,000 random cycles for 121 of its 25,030 compare
+points, inside the slices' window sums, rather than on a proof. The scan
+shift and four-state reset simulations passed in that run, the first on the
+final netlist and the second on the synthesized one, since Icarus cannot
+compile the RTL and its cell models lose bits behind a clock tree. Synthesis
+warns of undriven wires in the coefficient functions of ``bpde_coeff_pkg``.
 
 Simulation never shows a synchronizer taking its third edge, so the benches
-allow that edge in the reset timing but never see it. The reset synchronizers
-added for the cross-domain resets have not yet been judged by the crossings
-check, and the reset's assertion paths through the cells' clear pins
-(in_ready and out_valid after a synchronized assertion) have not been timed.
+allow that edge in the reset timing but never see it. The scan bench does not
+simulate a capture cycle, and Verilator reads an unknown on the scan path as
+0. No ATPG or fault simulation has been run.
