@@ -391,6 +391,30 @@ check keep-outs {
     [expr {$faults eq "" ? "$gaps macro gaps closed and empty" : [join [lrange $faults 0 4] "; "]}]
 }
 
+# Every cell, fillers included, keeps the well clearance from a macro's east
+# and west edges, where the macro's n-buried layer meets the rows
+set well_clearance 5.0
+
+check clearance {
+  set faults {}
+  set reach [expr {round($well_clearance * [$block getDbUnitsPerMicron])}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    foreach {side left right} [list west [expr {[$box xMin] - $reach}] [$box xMin] \
+                                    east [$box xMax] [expr {[$box xMax] + $reach}]] {
+      set zone [list $left [$box yMin] $right [$box yMax]]
+      foreach cell $cells {
+        if {[$cell isPlaced] && [overlap [box [$cell getBBox]] $zone]} {
+          lappend faults "[$cell getName] within $well_clearance um $side of [$inst getName]"
+          break
+        }
+      }
+    }
+  }
+  list [expr {$faults eq ""}] \
+    [expr {$faults eq "" ? "no cell within $well_clearance um of a macro's east or west edge" : [join [lrange $faults 0 2] "; "]}]
+}
+
 # ----------------------------------------------------------------------------
 # Placement and units
 # ----------------------------------------------------------------------------
