@@ -279,7 +279,7 @@ The divisor is s in the surface branch and d in the double-bounce branch
 (specification, section 6.6). Every t11 is a sum of squares, so t11 >= 0. The
 deorientation unit gives t22r >= t33r for every input in range, because t22r
 and t33r are formed from (t22 + t33 + 1) 2^20 plus and minus the term
-d = C x + S |y| of specification section 7.1, which is nonnegative for every
+``d = C x + S |y|`` of specification section 7.1, which is nonnegative for every
 ``|x| <= 25575`` and ``|y| <= 51150``.
 
 In the surface branch, c0 > 0 means t11 > t22r + t33r - 2a. With pvc > 0,
@@ -293,7 +293,7 @@ search for such a window in ``model/sweeps.py`` finds none, as the header of
 the bright case records, and the divider's unit bench drives negative
 divisors directly.
 
-The sign of C x + S |y| was checked once over every pair of x and |y| in
+The sign of ``C x + S |y|`` was checked once over every pair of x and ``|y|`` in
 range, with a vectorized copy of the model's formula that agreed with
 ``model/deorient.py`` at 3,000 random points. That check is not kept in the
 repository.
@@ -302,10 +302,10 @@ repository.
 ==============
 
 The testbench has run on the synthesized and final netlists, and equivalence
-and the RTL comparison have passed, in the sign-off run of run 11. The RTL
-comparison rests on 20,000 random cycles for 121 of its 25,030 compare
-points, inside the slices' window sums, rather than on a proof. The scan
-shift and four-state reset simulations passed in that run, the first on the
+and the RTL comparison have passed, in the sign-off runs of runs 11 and 13.
+The RTL comparison rests on 20,000 random cycles for 116 of its 25,030
+compare points (run 13), inside the slices' window sums, rather than on a
+proof. The scan shift and four-state reset simulations passed in both runs, the first on the
 final netlist and the second on the synthesized one, since Icarus cannot
 compile the RTL and its cell models lose bits behind a clock tree. Synthesis
 warns of undriven wires in the coefficient functions of ``bpde_coeff_pkg``.

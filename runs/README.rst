@@ -32,9 +32,11 @@ uncertainty, with ideal clocks before the tree and propagated ones after it,
 as ``make timing`` reads it. Hold is the
 worst hold slack at the slow and the fast corner, before any hold repair up
 to run 08 and after the flow's repair in runs 09 and 10.
-Run 10 is routed globally, and run 11 is the first routed to GDS, whose
-sign-off row gives the command's figures on extracted parasitics (DRC is the
-count of rule markers in the GDS).
+Run 10 is routed globally, and runs 11 and 13 are routed to GDS, whose
+sign-off rows give the command's figures on extracted parasitics (DRC is the
+count of rule markers in the GDS). ``runs/signoff.csv`` holds the figures
+that run 13's sign-off wrote with ``--record``, against which later runs are
+compared.
 
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 Run  Record                              Stage         WNS (ns)   TNS (ns)   Hold (ns)        Overflow  DRC  Cell area     Cells
@@ -55,6 +57,8 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 11   11_scan_chains.rst                  global route  +0.031     0          +0.098 / +0.045  0         \-   1,230,535     78,069
 11   11_scan_chains.rst                  sign-off      +0.136     0          -0.136 / -0.091  0         27   1,230,573     78,067 placed
 12   12_clock_trunk.rst                  clock tree    -0.349     \-         +0.051 / +0.048  \-        \-   \-            \-
+13   13_route_repair.rst                 placement     +0.003     0          -0.640 / -0.264  \-        \-   1,071,617     \-
+13   13_route_repair.rst                 sign-off      +0.070     0          +0.023 (worst)   0         27   1,222,312     77,816 placed
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and
