@@ -654,7 +654,9 @@ Five macros sit flush with the south core edge, mirrored (MX) so that their
 pins face north, and four sit flush with the north edge in R0, pins facing
 south, aligned to the east end. The elements that the angle reads (T22, T33
 and Re T23) are stored in the macros nearest the die centre. The gaps
-between macros carry placement blockages, and each macro has a halo.
+between macros carry placement blockages, and each macro has a halo. Where a
+macro's east or west side faces open space, the halo is 5 um, because the
+macro's n-buried layer needs 3.2 um of p-well to a standard cell's n-well.
 
 12.2 Placement
 --------------
@@ -667,7 +669,10 @@ registers that only the solver reads are placed beside the solver. The
 target utilization is 52 %, counted as standard cells and macros over the
 core area, at placement with scan flops and repair buffers in. The height of
 the core is set from the placed cell area, so it is derived again when the
-RTL changes the area.
+RTL changes the area. After detailed routing the design is extracted and
+repaired once more for capacitance, setup and hold, and then routed again,
+because the estimates before routing missed the clock skew between gated
+register groups by up to 0.24 ns.
 
 12.3 Pins
 ---------
