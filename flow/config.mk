@@ -54,21 +54,21 @@ export ABC_CLOCK_PERIOD_IN_PS = 7040
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline
-#   SRAM                      784.48 x 118.78 um
-#   row of five, 20 um gaps   5 x 784.48 + 4 x 20       = 4002.40 um
-#   core width                row + about 20 um at each end, rounded to
-#                             8423 sites of 0.48 um      = 4043.04 um
-#   core height               234 rows of 3.78 um        =  884.52 um
-#   channel                   884.52 - 2 x 118.78        =  646.96 um
+# Outline at RTL freeze (specification section 12.1)
+#   placed standard cells     1,071,617 um2 (run 13, scan flops and
+#                             placement repair included)
+#   macros                    9 x 784.48 x 118.78 um     =   838,625 um2
+#   core at 52 %              (1,071,617 + 838,625) / 0.52 = 3,673,542 um2
+#   core height               234 rows of 3.78 um        =    884.52 um
+#   core width                3,673,542 / 884.52, rounded up to
+#                             8653 sites of 0.48 um      =   4153.44 um
 #   die                       core + 10.08 um (x), 3.78 um (y) each side
-#                                                        = 4063.20 x 892.08 um
-#   core area                 3.576 mm2, of which the nine macros take
-#                             0.839 mm2 (23.5 %)
-# At 52 % utilization the core holds 1.021 mm2 of standard cells, the
-# placed area with scan flops and placement buffers. CORE_HEIGHT is set again
-# from the placed cell area whenever the RTL moves it.
-CORE_WIDTH    = 4043.04
+#                                                        = 4173.60 x 892.08 um
+#                                                        = 3,723,186 um2, 4.68:1
+# The height stays that of two macro rows and the channel, so the rows keep
+# their orientation against the macros' pin edges, and the added area goes
+# into the channel's length.
+CORE_WIDTH    = 4153.44
 CORE_HEIGHT  ?= 884.52
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 3.78

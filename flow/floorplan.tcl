@@ -215,7 +215,11 @@ foreach slice $north_row {
   hold_in_region $slice $slice [list $left [expr {$bottom - $strip_depth}] $right $bottom]
 }
 
-# The band between the strips holds the rest of the data path, west to east
+# The band between the strips holds the rest of the data path, west to east.
+# Its units are held at a lower density than the strips, because the
+# deorientation unit and the result FIFO filled their regions at 0.5 while
+# the channel west of the deorientation unit stayed nearly empty.
+set band_density 0.45
 set band_bottom [expr {$core_bottom + $macro_height + $strip_depth}]
 set band_top    [expr {$core_top - $macro_height - $strip_depth}]
 set band_height [expr {$band_top - $band_bottom}]
@@ -237,14 +241,14 @@ hold_in_region west $west_units [list [expr {$core_left + $edge_margin}] $band_b
 # Deorientation unit centred on the die, with the solver and divider east of it
 set die [$block getDieArea]
 set die_middle     [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set deorient_half  [expr {[cell_area [unit_cells u_deorient]] / ($band_height * $region_density) / 2.0}]
+set deorient_half  [expr {[cell_area [unit_cells u_deorient]] / ($band_height * $band_density) / 2.0}]
 set deorient_right [expr {$die_middle + $deorient_half}]
 hold_in_region deorient u_deorient [list [expr {$die_middle - $deorient_half}] $band_bottom $deorient_right $band_top]
 
 # The thresholds and the output scale are read by the solver every cycle
 # and written once a tile, so their registers sit in the solver's region
 # and only the configuration write bus crosses the die.
-set solver_width [expr {[cell_area [unit_cells u_solver]] / ($band_height * $region_density)}]
+set solver_width [expr {[cell_area [unit_cells u_solver]] / ($band_height * $band_density)}]
 hold_in_region solver u_solver [list $deorient_right $band_bottom [expr {$deorient_right + $solver_width}] $band_top] \
   [registers_read_by u_cfg u_solver]
 
@@ -252,6 +256,6 @@ hold_in_region solver u_solver [list $deorient_right $band_bottom [expr {$deorie
 # the east edge. The synchronizer would otherwise follow the reset pins west
 # and take a 1.3 mm clk_fmt wire.
 set east_units {u_result_fifo u_out_port u_rst_fmt_sync}
-set east_width [expr {[cell_area [unit_cells $east_units]] / ($band_height * $region_density)}]
+set east_width [expr {[cell_area [unit_cells $east_units]] / ($band_height * $band_density)}]
 hold_in_region east $east_units [list [expr {$core_right - $edge_margin - $east_width}] $band_bottom \
   [expr {$core_right - $edge_margin}] $band_top]

@@ -63,3 +63,12 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_kpixel"
 max = 4000
+
+# Outline at RTL freeze: 52% utilization (standard cells and macros over
+# the core) of the placed area at freeze, 1.07 to 1.08 mm2 of cells and
+# 0.84 mm2 of macros, gives a core of 3.67 to 3.70 mm2 and a die of about
+# 3.72 to 3.75 mm2. The band holds utilization near 51 to 53%.
+[[goal]]
+figure = "die_area_um2"
+min = 3680000
+max = 3790000

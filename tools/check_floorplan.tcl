@@ -17,7 +17,7 @@ set judge_utilization [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHE
 # ----------------------------------------------------------------------------
 
 set utilization_target  52.0
-set utilization_margin  2.0
+set utilization_margin  1.0
 set aspect_low          4.5
 set aspect_high         5.5
 set sram_master         RM_IHPSG13_1P_256x64_c2_bm_bist
