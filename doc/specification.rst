@@ -24,6 +24,32 @@ cycles (a top-level parameter, 4 to 6, default 4), which is 35.5 Mpixel/s at 4.
 The pipeline never stalls once a word is accepted, so its latency is fixed.
 The bit-exact reference model in ``model/`` defines every result bit.
 
+The size of each unit is given in the following table. The planned figures
+were the estimate before the first synthesis. The measured figures are the
+logic cells of the synthesized netlist at ``CYCLES_PER_PIXEL`` = 4, without
+the buffers that synthesis inserts and placement replaces (commit af28fe5,
+the frozen RTL), and they are the design's size from here on.
+
+=====================================  ================  =================
+Unit                                   Planned cells     Measured cells
+=====================================  ================  =================
+Input port (u_in_port)                 600               314
+Configuration (u_cfg)                  600               251
+Coherency former (u_coherency)         6,000             7,706
+Window slices (9 x u_slice_*)          6,300             9,258
+Transport and top-level registers      400               665
+Deorientation (u_deorient)             10,000            24,478
+Solver (u_solver, divider aside)       4,500             9,011
+Divider (u_solver/u_div)               1,500             2,423
+Result FIFO (u_result_fifo)            2,600             3,801
+Output port (u_out_port)               200               280
+Reset synchronizers                    \-                15
+Total                                  32,700            58,202
+=====================================  ================  =================
+
+At 6 cycles per pixel the same synthesis gives 55,666 logic cells, because
+only the coherency former and the input pacing depend on the parameter.
+
 2. Ports
 ========
 
@@ -634,29 +660,40 @@ by scan_en. The eight scan chains are described in section 12.
 12.1 Outline and macros
 -----------------------
 
-The die is 4,063.20 x 892.08 um, an aspect ratio of 4.55 to 1. The core keeps
-10.08 um from the east and west edges and 3.78 um from the north and south
-edges. Its size is derived in the following table.
+The die is 4,173.60 x 892.08 um (3.723 mm2), an aspect ratio of 4.68 to 1.
+The core keeps 10.08 um from the east and west edges and 3.78 um from the
+north and south edges. It is sized for 52 % utilization, counted as standard
+cells and macros over the core area, from the placed cell area at RTL freeze
+(run 13, with scan flops and placement repair), as derived in the following
+table.
 
-==========================  ==========================================  ============
+==========================  ==========================================  ==================
 Item                        Derivation                                  Size
-==========================  ==========================================  ============
+==========================  ==========================================  ==================
 SRAM                        RM_IHPSG13_1P_256x64_c2_bm_bist             784.48 x 118.78 um
-South row                   5 macros and 4 gaps of 20 um                4,002.40 um
-Core width                  row and about 20 um at each end, 8,423      4,043.04 um
-                            sites of 0.48 um
+Macros                      9 SRAMs                                     0.839 mm2
+Placed standard cells       run 13, at placement                        1.072 mm2
+Core area                   (1.072 + 0.839) mm2 / 0.52                  3.674 mm2
 Core height                 234 rows of 3.78 um                         884.52 um
+Core width                  core area over height, rounded up to        4,153.44 um
+                            8,653 sites of 0.48 um
 Channel                     core height less two macro rows             646.96 um
-Core area                   of which 0.839 mm2 (23.5 %) is macros       3.576 mm2
-==========================  ==========================================  ============
+South row                   5 macros and 4 gaps of 20 um                4,002.40 um
+==========================  ==========================================  ==================
+
+The extra area over the first outline (4,063.20 x 892.08 um) is taken in
+width. The height stays that of the two macro rows and the channel, so the
+pins keep their place on the channel's centre line and the rows keep their
+orientation against the macros' pin edges, where the wells of the nearest
+standard cells and of the macro are clear of each other (section 12.2).
 
 Five macros sit flush with the south core edge, mirrored (MX) so that their
 pins face north, and four sit flush with the north edge in R0, pins facing
-south, aligned to the east end. The elements that the angle reads (T22, T33
-and Re T23) are stored in the macros nearest the die centre. The gaps
-between macros carry placement blockages, and each macro has a halo. Where a
-macro's east or west side faces open space, the halo is 5 um, because the
-macro's n-buried layer needs 3.2 um of p-well to a standard cell's n-well.
+south, aligned to the east end. The south row is centred, so the added width
+lies at the row ends and in the channel. The elements that the angle reads
+(T22, T33 and Re T23) are stored in the macros nearest the die centre. The
+gaps between macros and at the row ends are closed to standard cells by the
+macros' halos.
 
 12.2 Placement
 --------------
@@ -673,6 +710,17 @@ RTL changes the area. After detailed routing the design is extracted and
 repaired once more for capacitance, setup and hold, and then routed again,
 because the estimates before routing missed the clock skew between gated
 register groups by up to 0.24 ns.
+
+Each SRAM draws its n-well up to its outline on every side and 0.225 um past
+its pin edge, and a standard cell's n-well reaches 0.24 um past the cell's
+east and west edges. A cell that abuts a macro's east or west side therefore
+leaves 0.18 um of p-well between the two wells (run 13), where NW.b1 asks
+for 1.8 um, NBL.d for 2.2 um and NBL.c for 3.2 um. Every macro side that
+faces open rows gets a halo of 5 um, and the rows are cut at the halo, so no
+cell or filler comes nearer. Along the pin edges the first full row lies
+2.18 um from the macro and turns its p-well half to it (R0 above the south
+row, MX below the north row), which leaves 3.7 um between the wells. The
+floorplan script stops when a change of core height would flip those rows.
 
 12.3 Pins
 ---------

@@ -66,6 +66,28 @@ foreach slice $north_row {
   incr column
 }
 
+# Pin-edge wells
+# The SRAM draws its n-well 0.225 um past its pin edge. The first full row
+# beyond that edge must turn its p-well half to the macro (R0 above a south
+# macro, MX below a north one), which leaves 3.7 um between the wells. The
+# other orientation would leave 1.56 um, under NW.b1 and NBL.c.
+set south_top    [lindex [box_microns [[dict get $macros [lindex $south_row 0]] getBBox]] 3]
+set north_bottom [lindex [box_microns [[dict get $macros [lindex $north_row 0]] getBBox]] 1]
+set row_above ""
+set row_below ""
+foreach row [$block getRows] {
+  lassign [box_microns [$row getBBox]] - bottom - top
+  if {$bottom >= $south_top && ($row_above eq "" || $bottom < [lindex $row_above 0])} {
+    set row_above [list $bottom [$row getOrient]]
+  }
+  if {$top <= $north_bottom && ($row_below eq "" || $top > [lindex $row_below 0])} {
+    set row_below [list $top [$row getOrient]]
+  }
+}
+if {[lindex $row_above 1] ne "R0" || [lindex $row_below 1] ne "MX"} {
+  utl::error FLW 902 "Rows beside the pin edges are $row_above above the south row and $row_below below the north row; the core height needs one row more or less."
+}
+
 # ----------------------------------------------------------------------------
 # Gap keep-outs
 # ----------------------------------------------------------------------------
