@@ -50,6 +50,44 @@ foreach pin $moved {
 global_connect
 utl::info FLW 941 "Late change leaf clkbuf_late_change: [llength $moved] sinks from [$leaf_net getName]."
 
+# The timer does not follow database edits to pins inside a module until
+# told that the netlist changed.
+sta::network_changed
+
+# Slow clock pins
+# The tree builder hangs a few sinks on branch nets a millimetre long, whose
+# wire gave them up to 0.35 ns of clock slew (run 15). Each clock pin over
+# 0.12 ns at the slow corner gets a buffer of its own beside it, so that the
+# typical corner stays under the specification's 0.15 ns after extraction.
+estimate_parasitics -placement
+set slew_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set slow_pins {}
+foreach pin [get_pins [all_registers -clock_pins]] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[get_property $pin slew_max] > 0.12 && [$iterm getNet] ne $late_net} {
+    lappend slow_pins $iterm
+  }
+}
+
+set index 0
+foreach iterm $slow_pins {
+  set parent_net [$iterm getNet]
+  set net [odb::dbNet_create $block clknet_slew_$index]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $slew_buffer clkbuf_slew_$index]
+  set pin_box [$iterm getBBox]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm X] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  incr index
+}
+global_connect
+sta::network_changed
+utl::info FLW 942 "Clock pins over 0.12 ns slew: $index, each now on a buffer of its own."
+
 # From here at_mean_arrival measures the tree, so the SDC is read again and
 # the port delays count from the registers' mean clock arrival. The flow has
 # dropped SDC_FILE by now, hence the project's own variable.
