@@ -231,7 +231,7 @@ VECTOR_BUILD = $(CURDIR)/build/vectors
 vectors-check:
 	rm -rf $(VECTOR_BUILD)
 	python3 -m model.gen_vectors --quiet --out $(VECTOR_BUILD)
-	diff -r tests/cases $(VECTOR_BUILD)
+	diff -r -x eco tests/cases $(VECTOR_BUILD)
 
 # Every polynomial segment's error bound, proved by Gappa
 gappa:
@@ -296,6 +296,146 @@ clock-report:
 power-sources:
 	SOURCES_DATABASE=$(RESULTS)/2_floorplan.odb SOURCES_FILE=signoff/$(DESIGN).power.toml \
 	$(OPENROAD) -exit -no_init -no_splash tools/power_sources.tcl
+
+# ============================================================================
+# Changed revision (late change)
+# ============================================================================
+
+# The base sources stay as they are. The change is a set of patches in eco/,
+# applied to a copy, and only files whose content changed are replaced, so
+# that synthesis of the copy reruns only after a real change.
+ECO_SRC       = $(CURDIR)/build/eco/src
+ECO_STAGE     = $(CURDIR)/build/eco/stage
+ECO_PATCHES   = $(sort $(wildcard eco/*.patch))
+ECO_VARIANT  ?= eco_synth
+ECO_RESULTS   = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
+
+.PHONY: eco-src eco-synth eco-signoff-function
+
+eco-src:
+	rm -rf $(ECO_STAGE)
+	mkdir -p $(ECO_STAGE) $(ECO_SRC)
+	cp -r rtl model tb tests $(ECO_STAGE)
+	for patch in $(ECO_PATCHES); do \
+	  echo "eco-src: $$patch"; \
+	  patch -p1 --forward -F 0 --batch --no-backup-if-mismatch -r - -d $(ECO_STAGE) -i $(CURDIR)/$$patch \
+	    || { echo "eco-src: $$patch does not apply"; exit 1; }; \
+	done
+	rsync -rc --delete $(ECO_STAGE)/ $(ECO_SRC)/
+	rm -rf $(ECO_STAGE)
+
+# The changed RTL through the same synthesis step, for the change script and
+# for equivalence
+eco-synth: eco-src
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) VERILOG_FILES="$$(echo $(ECO_SRC)/rtl/*.sv)" synth
+	test -f $(ECO_RESULTS)/1_2_yosys.v
+
+eco-signoff-function: eco-src
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-eco-function
+
+# ============================================================================
+# Vectors of the changed revision
+# ============================================================================
+
+# The changed revision's cases come from the patched generator in the copy
+# that eco-src makes, and are kept in tests/cases/eco.
+ECO_CASES        ?= tests/cases/eco
+ECO_VECTOR_BUILD  = $(CURDIR)/build/eco/vectors
+
+.PHONY: eco-vectors eco-vectors-check
+
+eco-vectors: eco-src
+	cd $(ECO_SRC) && python3 -m model.gen_vectors --quiet --out $(CURDIR)/tests/cases/eco
+
+eco-vectors-check: eco-src
+	rm -rf $(ECO_VECTOR_BUILD)
+	cd $(ECO_SRC) && python3 -m model.gen_vectors --quiet --out $(ECO_VECTOR_BUILD)
+	diff -r $(ECO_CASES) $(ECO_VECTOR_BUILD)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Each revision's views come from its own final database. The base revision
+# is built by 'make final' and the changed one by 'make eco'; neither is
+# rebuilt here.
+VIEWS          = $(CURDIR)/build/views/$(FLOW_VARIANT)
+VIEWS_DATABASE = $(RESULTS)/6_final.odb
+VIEWS_CORNERS  = slow typ fast
+VIEWS_MODES    = func shift
+VIEWS_THREADS ?= 2
+VIEWS_VARIANTS = base eco
+
+VIEWS_SESSION = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(VIEWS) \
+                PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+                VIEWS_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
+                VIEWS_LIBRARY=$(DESIGN)_$(FLOW_VARIANT) \
+                $(OPENROAD) -exit -no_init -no_splash -threads $(VIEWS_THREADS) tools/write_views.tcl
+
+VIEWS_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef \
+              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
+              $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+
+.PHONY: views views-inputs views-all views-check views-check-case
+
+views: views-inputs $(VIEWS_FILES)
+	python3 tools/check_views.py $(VIEWS)
+
+# The inputs are named through wildcard below, so that no rule here competes
+# with the flow's or the change's own rules for them.
+VIEWS_INPUTS = $(VIEWS_DATABASE) $(RESULTS)/6_final.gds
+
+views-inputs:
+	@for file in $(VIEWS_INPUTS); do \
+	  test -f $$file || { echo "views: $$file not found (make final, or make eco for the changed revision)"; exit 1; }; \
+	done
+
+views-all:
+	for variant in $(VIEWS_VARIANTS); do \
+	  $(MAKE) --no-print-directory views FLOW_VARIANT=$$variant || exit 1; \
+	done
+
+views-check:
+	python3 tools/check_views.py $(VIEWS)
+
+$(VIEWS)/$(DESIGN).gds: $(wildcard $(RESULTS)/6_final.gds) | views-inputs
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $@
+
+# The abstract session writes the netlist and the pin orders too
+$(VIEWS)/$(DESIGN).lef: $(wildcard $(VIEWS_DATABASE)) tools/write_views.tcl | views-inputs
+	mkdir -p $(VIEWS)
+	VIEWS_STEP=abstract $(VIEWS_SESSION) > $(VIEWS)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_%.spef: $(wildcard $(VIEWS_DATABASE)) tools/write_views.tcl | views-inputs
+	mkdir -p $(VIEWS)
+	VIEWS_STEP=extract VIEWS_CORNER=$* $(VIEWS_SESSION) > $(VIEWS)/extract_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/extract_$*.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef constraints/$(DESIGN)_%.sdc constraints/$(DESIGN)_common.tcl
+	VIEWS_STEP=constraints VIEWS_MODE=$* $(VIEWS_SESSION) > $(VIEWS)/constraints_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS)/constraints_$*.log; exit 1; }
+
+# write_timing_model counts an input's driving cell into every arc, the clock
+# ports' too, so the models are written from the resolved functional SDC
+# without it.
+$(VIEWS)/model.sdc: $(VIEWS)/$(DESIGN)_func.sdc
+	{ echo "# $(DESIGN)_func.sdc without set_driving_cell, for write_timing_model"; \
+	  sed '/^set_driving_cell/d' $<; } > $@
+
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/model.sdc
+	VIEWS_STEP=model VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(VIEWS)/model.sdc $(VIEWS_SESSION) \
+	  > $(VIEWS)/model_$*.log 2>&1 || { tail -20 $(VIEWS)/model_$*.log; exit 1; }
+
+# The check on a copy of the views. With VIEWS_BROKEN=1 one port of the
+# copy's LEF is renamed, and the check must fail.
+VIEWS_CASE   = $(CURDIR)/build/views-case
+VIEWS_BROKEN ?= 0
+
+views-check-case:
+	python3 tools/check_views.py $(VIEWS) --copy $(VIEWS_CASE) $(if $(filter 1,$(VIEWS_BROKEN)),--rename in_valid)
 
 # ============================================================================
 # Continuous integration

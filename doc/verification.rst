@@ -298,7 +298,120 @@ range, with a vectorized copy of the model's formula that agreed with
 ``model/deorient.py`` at 3,000 random points. That check is not kept in the
 repository.
 
-6. Not yet run
+6. Changed revision
+===================
+
+The changed revision ``bedstraw_pde-eco`` takes the surface branch when
+c0 > (tp >> BRANCH_SHIFT), where BRANCH_SHIFT is the 3-bit register at
+address 0x03, reset to 7 by a core reset only. Its model, vector generator
+and testbench are the base files with ``eco/model.patch`` and
+``eco/tb.patch`` applied, in the copy that ``make eco-src`` writes to
+``build/eco/src``. ``make eco-vectors`` writes the changed revision's cases
+into ``tests/cases/eco/`` from the patched generator, and ``make
+eco-vectors-check`` fails when they differ from its output, as it did with
+branch bit 2 of one result changed in a copy of ``branch_shift.exp.hex``.
+
+The patched testbench reads its cases from ``tests/cases/eco/``. It keeps
+the eleven runs of section 2 and adds ``branch_shift``, which makes twelve,
+the most that the sign-off command runs. ``branch_shift`` plays one case in
+three parts with random input gaps, random ``out_ready`` with stalls and a
+drifting clk_fmt. The parts are listed in the following table.
+
+=====================  =======  ====================================================
+Part                   Results  Check
+=====================  =======  ====================================================
+Rule                   24       BRANCH_SHIFT 0 to 7, each with three windows of
+                                c0 = (tp >> shift) - 1, + 0 and + 1, one window per
+                                tile of width 5
+Writes in mid-traffic  64       One tile of width 12 in which every window takes
+                                double bounce at shift 0 or 1 and surface at 2 to
+                                7, with writes between pixels while results are in
+                                flight
+Resets                 111      The field at 0 or 1, then a core reset, a formatter
+                                reset, both together, a write on the word before a
+                                formatter reset, and a core reset on the word after
+                                a write
+=====================  =======  ====================================================
+
+At shift 0, c0 - tp = 2 (a - t22r - t33r) is even, so its three windows have
+c0 = tp - 2, tp and tp + 2, and only the last needs a window that is not
+uniform (13 and 12 pixels of two kinds whose t22 and t33 sums round to 0 while
+t23_im rounds to -1). At shifts 1 to 7 the windows are uniform and
+tp >> shift is at least 2, so the window below the threshold still has c0 > 0
+and takes a different branch in the two revisions.
+
+The writes in mid-traffic take the field from 7 to 1, to 3 (data 0xABC3 with
+the ignored bits of the word set), to 2 and 0 back to back, to 6 (data 0xFFFE)
+and to 1 after an OUT_SCALE write. Writes to addresses 0x83, 0x0B and 0x13
+must leave it alone. Because every result of the tile shows which value it
+used, a value applied before the drain or after it changes the results of the
+pixels around the write. After a core reset, alone or with the formatter
+reset, the results must follow the reset value 7. After a formatter reset
+alone they must follow the value written before it, including a write accepted
+on the word before the reset.
+
+On the changed RTL (``eco/rtl.patch``) all twelve runs passed, both run
+one by one and under ``signoff run --only design,bench`` with
+``eco/design.json`` (design 14 of 14 items and bench 16 of 16, 11 s,
+cycles_per_kpixel 4,000).
+
+Each part was seen to fail on a wrong design. The patched testbench on the
+base RTL stopped ``branch_shift`` at the first rule window (``word 26:
+expected 200000000023602bd, received 600000000000104f2``), and all twelve runs
+passed on the base RTL when given the base model's results for the same
+inputs. Copies of the changed RTL with one fault each failed as listed in the
+following table.
+
+==========================================  ========================  ==========================
+Fault                                       First failure of          Other runs that failed
+                                            ``branch_shift``
+==========================================  ========================  ==========================
+Field cleared by the result-path reset      Word 966, the first       None
+                                            result after the
+                                            formatter reset
+Field loaded without the write strobe,      Word 692, in flight at    None
+before the drain                            the first write
+c0 >= (tp >> shift)                         Word 52, one error at     workload, backpressure,
+                                            each of the eight equal   tiles, bright, reset_core,
+                                            windows                   reset_both, test_mode
+Address decoded from bits 1:0               Word 742, after the       config
+                                            write to 0x83
+Reset value 0                               Word 891, after the core  workload, backpressure,
+                                            reset                     tiles, bright, reset_core,
+                                                                      reset_both, test_mode
+==========================================  ========================  ==========================
+
+For the same input the two revisions differ only in pixels with
+0 < c0 <= tp >> BRANCH_SHIFT, which take the surface branch in the base and
+double bounce in the changed revision. Branch bit 2 changes, and with it ps,
+pd and in some pixels the quotient flag. The shared cases give the counts in
+the following table, from the two models. Every differing result is one of
+those pixels, and every such pixel differs.
+
+============  =======  ======  ===========================================
+Case          Results  Differ  Note
+============  =======  ======  ===========================================
+workload      3,024    20
+tiles         803      7
+config        176      1       Its BRANCH_SHIFT writes (5, 7, 0xFFFF and
+                               3) act only in the changed revision
+random        264      0
+resets        386      4
+bright        136      5       Inputs differ (see below)
+branch_shift  199      116     Base model on the changed revision's inputs
+============  =======  ======  ===========================================
+
+The bright case's inputs differ between the revisions, because its divider
+searches run under each revision's rule and find other windows for divisor 1
+and the quotients 32,767 to 65,535. Its count is that of the base model on the
+changed revision's inputs. Neither revision's search finds a window with a
+negative divisor.
+
+The model's own tests (``tests/model``) are not patched. On the changed model
+one of 37 fails, ``test_pure_volume``, whose window has c0 = 1 and tp = 2,441
+and so takes double bounce at shift 7.
+
+7. Not yet run
 ==============
 
 The testbench has run on the synthesized and final netlists, and equivalence
