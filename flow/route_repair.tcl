@@ -28,6 +28,17 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 
+# Nets that the repair made have no extracted parasitics, so the repair saw
+# only their pin loads. Run 13 left two sg13g2_buf_1 from it on 1.2 mm nets
+# at 389 and 379 fF against 300 fF. Every net is estimated again from its new
+# global route, and the design repaired once more on that estimate.
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_design_helper
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
 # Every signal net is routed again on the updated guides. An incremental
 # route of the touched nets alone stopped on the SRAM pins' access jogs,
 # which the router reads back from the database as non-orthogonal wires
