@@ -59,6 +59,12 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 12   12_clock_trunk.rst                  clock tree    -0.349     \-         +0.051 / +0.048  \-        \-   \-            \-
 13   13_route_repair.rst                 placement     +0.003     0          -0.640 / -0.264  \-        \-   1,071,617     \-
 13   13_route_repair.rst                 sign-off      +0.070     0          +0.023 (worst)   0         27   1,222,312     77,816 placed
+15   15_outline.rst                      placement     +0.008     0          -0.638 / -0.263  \-        \-   1,082,643     \-
+15   15_outline.rst                      clock tree    +0.007     0          +0.071 / +0.044  \-        \-   \-            \-
+15   15_outline.rst                      global route  +0.042     0          +0.126 / +0.050  0         \-   \-            \-
+15b  15_outline.rst                      clock tree    -0.058     -0.062     +0.071 / +0.044  \-        \-   \-            \-
+15b  15_outline.rst                      global route  +0.041     0          +0.107 / +0.001  0         \-   \-            \-
+15t  15_outline.rst                      placement     stopped    \-         \-               \-        \-   \-            \-
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and
