@@ -743,17 +743,38 @@ nothing is drawn on TopMetal2. The static IR drop limit is 3 % per rail.
 12.5 Clock structure
 --------------------
 
-Each clock has one tree from its pin. The library's fanout limit of 8 holds
-for the tree, so leaves are clustered by 8 at most and the root is buffered
-every 100 um. Clock gates (sg13g2_slgcp_1, test enable from ``scan_en``) sit
-in front of register groups that load once per pixel, the result FIFO's
-rows included.
+Each clock has its own tree from its pin. ``clk_core`` enters at the middle
+of the west edge and runs as a trunk of sg13g2_buf_16 along the channel's
+centre line, with a buffer at least every 700 um, to a hub at the middle
+macro column. Spines run east and west from the hub with one buffer at each
+macro column, and pad buffers give every column the same number of buffers
+from the pin. Each column has two taps: a free tap for its flops and its
+SRAM clock pins, and a gated tap for its clock gates (sg13g2_slgcp_1, test
+enable from ``scan_en``), which sit in front of register groups that load
+once per pixel, the result FIFO's rows included. A gated group whose
+registers spread over more than 1,000 um, such as the transport's gather
+registers, is driven from the middle of its columns by a spine of its own
+with a split buffer at each column. The tree builder then builds the leaves
+below every tap, split and gate, with at most 8 sinks a leaf (the library's
+fanout limit) and a buffer at least every 100 um. ``clk_fmt`` has a short
+trunk of its own from the middle of the east edge, 30 um north of the
+``clk_core`` trunk.
+
+After the tree is built, ``flow/cts.tcl`` balances it. Every tap, split and
+gate below which the flops arrive earlier than the mean that 95 % of the
+flops reach is brought to that mean with delay buffers ahead of it, in
+rounds at the slow corner. Each SRAM clock pin is brought 0.25 ns ahead of
+the earliest flop that launches to it, because the SRAM's hold time is near
+1 ns at the slow corner. A register on a port path that lies more than
+0.15 ns from its clock's mean is moved toward it, and a clock pin over
+0.12 ns of slew at the slow corner gets a buffer of its own. Every clock net
+is held to the fanout limit of 8.
 
 The late change's three flops join a free-running clk_core leaf beside the
-solver's branch register (u_solver/surface_2). After the tree is built, that
-register and its two nearest neighbours on its leaf move to a leaf of their
-own (clkbuf_late_change), driven from the same parent, so the leaf has five
-spare sinks under the fanout limit.
+solver's branch register (u_solver/surface_2). After the tree is balanced,
+that register and its two nearest neighbours on its leaf move to a leaf of
+their own (clkbuf_late_change), driven from the same parent, so the leaf has
+at least five spare sinks under the fanout limit.
 
 12.6 Scan chains
 ----------------

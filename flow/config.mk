@@ -115,6 +115,7 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
