@@ -31,10 +31,13 @@ global_route -end_incremental
 # Nets that the repair made have no extracted parasitics, so the repair saw
 # only their pin loads. Run 13 left two sg13g2_buf_1 from it on 1.2 mm nets
 # at 389 and 379 fF against 300 fF. Every net is estimated again from its new
-# global route, and the design repaired once more on that estimate.
+# global route, and the design and setup repaired once more on that estimate.
+# Run 16 had the design repair alone here, and its new fanout buffers cost a
+# deorientation path 0.46 ns of setup at sign-off.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
+repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
