@@ -310,7 +310,7 @@ ECO_PATCHES   = $(sort $(wildcard eco/*.patch))
 ECO_VARIANT  ?= eco_synth
 ECO_RESULTS   = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
 
-.PHONY: eco-src eco-synth eco-signoff-function
+.PHONY: eco-src eco-synth eco-signoff-function eco-signoff-ci
 
 eco-src:
 	rm -rf $(ECO_STAGE)
@@ -333,6 +333,10 @@ eco-synth: eco-src
 eco-signoff-function: eco-src
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-eco-function
+
+# The changed revision's bench, for CI
+eco-signoff-ci: eco-src
+	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff-eco-ci
 
 # ============================================================================
 # Vectors of the changed revision
@@ -441,7 +445,8 @@ views-check-case:
 # Continuous integration
 # ============================================================================
 
-CI_STEPS = signoff-function model-test vectors-check coeffs-check gappa unit latency flow-ci
+CI_STEPS = signoff-function eco-signoff-ci eco-vectors-check model-test vectors-check coeffs-check gappa \
+           unit latency flow-ci
 
 .PHONY: ci
 
