@@ -65,6 +65,7 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 15b  15_outline.rst                      clock tree    -0.058     -0.062     +0.071 / +0.044  \-        \-   \-            \-
 15b  15_outline.rst                      global route  +0.041     0          +0.107 / +0.001  0         \-   \-            \-
 15t  15_outline.rst                      placement     stopped    \-         \-               \-        \-   \-            \-
+16   16_stock_tree_signoff.rst           sign-off      -0.460     -8.29      +0.052 (worst)   0         0    1,221,804     \-
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and
