@@ -58,7 +58,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-utl::info FLW 950 "Route repair: $rerouted nets to route again."
+utl::info FLW 980 "Route repair: $rerouted nets to route again."
 
 detailed_route {*}$::all_args
 if {[repair_antennas]} {
