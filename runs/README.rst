@@ -66,6 +66,7 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 15b  15_outline.rst                      global route  +0.041     0          +0.107 / +0.001  0         \-   \-            \-
 15t  15_outline.rst                      placement     stopped    \-         \-               \-        \-   \-            \-
 16   16_stock_tree_signoff.rst           sign-off      -0.460     -8.29      +0.052 (worst)   0         0    1,221,804     \-
+18p  18_capture_flops.rst                placement     -0.004     -0.004     -0.655 / -0.270  \-        \-   \-            \-
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and
