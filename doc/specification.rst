@@ -704,7 +704,9 @@ deorientation unit the middle of the channel, the solver and divider east of
 it, and the result FIFO and output port the east end. The configuration
 registers that only the solver reads are placed beside the solver. The
 target utilization is 52 %, counted as standard cells and macros over the
-core area, at placement with scan flops and repair buffers in. The height of
+core area, at placement with scan flops and repair buffers in. Each flop that an SRAM
+output drives alone is placed in the row beside that output pin, so that no
+SRAM output wire approaches the macro's 64 fF output limit. The height of
 the core is set from the placed cell area, so it is derived again when the
 RTL changes the area. After detailed routing the design is extracted and
 repaired once more for capacitance, setup and hold, and then routed again,
