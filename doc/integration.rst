@@ -9,16 +9,35 @@ Bedstraw-PDE Integration Notes
 1. Block
 ========
 
-Bedstraw-PDE is a hardened block of 4,063.20 x 892.08 um with its origin at
+Bedstraw-PDE is a hardened block of 4,173.60 x 892.08 um with its origin at
 the south-west corner. Its long north and south edges abut the neighbouring
 blocks and carry no pins. The outline, the macro rows and the pin orders are
-given in the specification, section 12.
+given in the specification, section 12. Two revisions are delivered with the
+same outline, pins and supply grid:
+
+=====================  ==========================================================
+Revision               Surface or double-bounce branch
+=====================  ==========================================================
+``bedstraw_pde``       Surface when c0 > 0. Address 0x03 is reserved.
+``bedstraw_pde-eco``   Surface when c0 > (tp >> BRANCH_SHIFT), with BRANCH_SHIFT at
+                       address 0x03, bits 2:0, reset to 7 by a core reset.
+=====================  ==========================================================
+
+For the same input the two revisions differ only in pixels with
+0 < c0 <= tp >> BRANCH_SHIFT, which take the surface branch in the base and
+the double-bounce branch in the changed revision. A configuration write to
+address 0x03 drains the pipeline in both revisions and has an effect only in
+the changed one. The changed revision is the base's routed database with about
+170 cells added by an ECO script, so its pins, macros, grid and clock tree are
+those of the base.
 
 2. Pins
 =======
 
-Signal pins are on Metal3 and Metal5, within the height of the channel
-between the macro rows. The table lists the sides.
+Signal pins are on Metal3 and Metal5, alternating, at a pitch of 4.20 um
+along the west and east edges, centred on the channel between the macro rows
+(y = 446.04 um). The table lists the sides. The order of each edge, with each
+pin's layer and position, is the pin order file of the views (section 7).
 
 =======  ==============================================================
 Side     Pins
@@ -35,8 +54,8 @@ the block on TopMetal2 only.
 ========
 
 The block's supply pins are its vertical TopMetal1 straps, 2.20 um wide, VDD
-and VSS alternating at a pitch of 75.60 um for each net (53 VDD and 54 VSS
-straps). The block draws nothing on TopMetal2 and has no ring.
+and VSS alternating at a pitch of 75.60 um for each net (55 straps for each
+net). The block draws nothing on TopMetal2 and has no ring.
 
 The chip feeds the block from horizontal TopMetal2 straps that cross the
 TopMetal1 pins and drop a via stack at every crossing. The block's static
@@ -46,8 +65,8 @@ block's origin.
 ====  ==============  ========================  =====================
 Net   First strap     Pitch                     Crossings
 ====  ==============  ========================  =====================
-VDD   y = 45 um       180 um                    265 (5 per strap)
-VSS   y = 135 um      180 um                    270 (5 per strap)
+VDD   y = 45 um       180 um                    275 (5 per strap)
+VSS   y = 135 um      180 um                    275 (5 per strap)
 ====  ==============  ========================  =====================
 
 Each crossing is taken as an ideal source, so the drop in the chip's
@@ -56,18 +75,124 @@ TopMetal2 grid comes on top of the block's own. The block's share of the
 points are written by ``tools/power_sources.tcl`` (``make power-sources``)
 into the sign-off configuration.
 
-4. Clocks and Resets
-====================
+4. Clocks
+=========
 
 ``clk_core`` runs at 142 MHz and ``clk_fmt`` at 100 MHz, asynchronous to each
-other. In scan shift both run at 25 MHz. Both resets are asynchronous and
-active low, and each must be held for the minimum length that the
-specification gives in section 10.
+other. In scan shift both run at 25 MHz. Each clock has its own tree from its
+pin, a trunk along the channel's centre line (specification, section 12.5).
+The chip balances its own registers against the insertion delays in the
+following table, the earliest and latest rising arrival at the block's
+registers from the clock pin, taken from the base revision's timing models
+of run 17 (section 7).
 
-5. Test
+========  ======================  ======================
+Corner    clk_core, min / max     clk_fmt, min / max
+========  ======================  ======================
+slow      2.157 / 2.735 ns        0.899 / 0.932 ns
+typ       1.388 / 1.743 ns        0.577 / 0.598 ns
+fast      0.953 / 1.188 ns        0.402 / 0.416 ns
+========  ======================  ======================
+
+The changed revision keeps the base's clock tree, so the same figures apply
+to it within the three new sinks' load on one leaf.
+
+5. Resets
+=========
+
+Both resets are asynchronous and active low. Each must be held low for at
+least 16 clk_fmt cycles (160 ns) with both clocks running, as derived in the
+specification, section 10.3. After the last reset pin rises, ``in_ready``
+rises no earlier than the third clk_core edge.
+
+6. Test
 =======
 
-Eight scan chains run from ``scan_in[N]`` to ``scan_out[N]``. Chains 0 to 6
-are clocked by ``clk_core`` and chain 7 by ``clk_fmt``. Shift mode holds
+Eight scan chains run from ``scan_in[N]`` to ``scan_out[N]``. Shift mode holds
 ``test_mode`` and ``scan_en`` at 1, which bypasses the reset synchronizers
-and forces every clock gate on.
+and forces every clock gate on. The chains of the base revision are listed
+in the following table (run 17). The changed revision's three new flops join
+the chain whose flop is nearest them, which becomes three flops longer.
+
+=======  ========  ===================================  ================================
+Chain    Clock     Length                               Ports
+=======  ========  ===================================  ================================
+0 to 6   clk_core  1,052 or 1,053 flops (7,368 in all)  scan_in[0:6], scan_out[0:6]
+7        clk_fmt   95 flops                             scan_in[7], scan_out[7]
+=======  ========  ===================================  ================================
+
+7. Views
+========
+
+Each revision is handed over as the views below, written from its own final
+database by ``make views FLOW_VARIANT=base`` or ``make views FLOW_VARIANT=eco``
+into ``build/views/<variant>/``. ``make views-all`` writes both revisions. None
+is kept in the repository. Every parasitic file and timing model is written in
+an OpenROAD session that holds only its own corner's standard-cell and SRAM
+Liberty, because with several corners loaded the fast model takes the slow
+clock-to-output delays and would hide hold misses at the chip.
+
+The following table lists the views of one revision.
+
+==============  ===========================  ==================================================
+View            File                         Written by
+==============  ===========================  ==================================================
+Layout          bedstraw_pde.gds             the flow's final GDS, copied
+Abstract        bedstraw_pde.lef             write_abstract_lef -bloat_occupied_layers
+Netlist         bedstraw_pde.v               write_verilog, fill cells left out
+Timing models   bedstraw_pde_CORNER.lib      write_timing_model, functional mode
+Parasitics      bedstraw_pde_CORNER.spef     OpenRCX with the flow's rules, scaled per corner
+Constraints     bedstraw_pde_MODE.sdc        the project's SDC of each mode, resolved
+Pin orders      bedstraw_pde_pins.txt        the final database's pin shapes, by edge
+==============  ===========================  ==================================================
+
+The corners are given in the following table.
+
+======  ==================  ==================  ========
+Corner  Standard cells      SRAM                RC scale
+======  ==================  ==================  ========
+slow    1.08 V, 125 C       1.08 V, 125 C       1.11
+typ     1.20 V, 25 C        1.20 V, 25 C        1.00
+fast    1.32 V, -40 C       1.32 V, -55 C       0.89
+======  ==================  ==================  ========
+
+The abstract has its signal pins on Metal3 and Metal5 at the west and east
+edges and VDD and VSS as the TopMetal1 straps of section 3. Metal1 to Metal5
+are obstructed over the whole block. TopMetal1 is obstructed only between and
+beyond the straps, so that the chip's TopVia2 can land on every strap.
+TopMetal2 carries neither pins nor obstructions.
+
+The timing models are written from the resolved functional SDC without
+set_driving_cell, because write_timing_model adds an input's driving cell to
+every arc, the clock ports' too. They cover the functional mode only, and
+their supply pins appear as plain input pins. Each mode's SDC is read on the
+final database with the slow corner's parasitics and written back by
+write_sdc, so it holds no variables, procedures or sourced files. Port delays
+refer to the register nearest the mean clock arrival at the slow corner
+(-reference_pin). The netlist leaves out fill cells and keeps the antenna
+diodes, because the parasitics connect their pins, and it has no supply
+connections.
+
+The flow's extraction rules are nominal. Resistance and capacitance are
+scaled by the factors of the corner table, which follow the sign-off
+command's maximum and minimum RC at about 11 % from nominal. These files are
+not the sign-off command's own extraction.
+
+``make views`` ends with ``tools/check_views.py``, which requires every port
+to appear with the same name and direction in the netlist, the abstract, each
+timing model and the pin orders, and checks the abstract's layers and that
+the SDCs are resolved. ``make views-check-case VIEWS_BROKEN=1`` renames
+in_valid in a copy of the abstract, and the check must fail.
+
+8. Estimates and What Was Not Run
+=================================
+
+The SRAM's timing and power come from its own Liberty views, and its fast
+corner uses the -55 C view in place of -40 C. Every figure that involves the
+SRAM's timing rests on that model.
+
+The views of the changed revision have not been built, because its layout
+has not passed the ECO stage yet. No view has been used at chip level: the
+models have not been compared with the block's flat timing at its ports,
+and the abstract has not been placed, gridded or routed in a chip
+floorplan. Scan shift has no timing model.

@@ -2,9 +2,9 @@
 .. 15_outline.rst: 52 % outline, tree-stage slew and timing-driven placement
 .. ============================================================================
 
-==============================================================
+===============================================================
 Run 15: Outline at 52 %, Clock-Pin Slew and Timing-Driven Trial
-==============================================================
+===============================================================
 
 1. Run
 ======
