@@ -27,9 +27,10 @@ For the same input the two revisions differ only in pixels with
 0 < c0 <= tp >> BRANCH_SHIFT, which take the surface branch in the base and
 the double-bounce branch in the changed revision. A configuration write to
 address 0x03 drains the pipeline in both revisions and has an effect only in
-the changed one. The changed revision is the base's routed database with about
-170 cells added by an ECO script, so its pins, macros, grid and clock tree are
-those of the base.
+the changed one. The changed revision is to be the base's routed database
+with the change's cells added by an ECO script (eco/), so that its pins,
+macros, grid and clock tree are those of the base. That script has not yet
+produced a layout that passes sign-off.
 
 2. Pins
 =======
