@@ -339,6 +339,53 @@ eco-signoff-ci: eco-src
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff-eco-ci
 
 # ============================================================================
+# Late change layout
+# ============================================================================
+
+# The changed registers' fan-in cones are copied from the changed RTL's own
+# synthesis into the routed base database, which is then routed again where
+# it changed. The result is the eco variant's 6_1_fill.odb, from which the
+# flow's final steps write 6_final.odb, .v, .def and .gds.
+ECO_BASE_RESULTS ?= $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+ECO_NETLIST      ?= $(ECO_RESULTS)/1_2_yosys.v
+ECO_WORK          = $(FLOW_WORK)/eco
+ECO_LAYOUT        = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco
+ECO_LIBERTY       = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                    $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+ECO_CONE_ARGS     = --scope u_solver --register u_solver/surface_2 \
+                    --register u_solver/branch_shift --new u_solver/branch_shift
+
+# Flat netlist for the cone search. Synthesis keeps each module's hierarchy.
+ECO_FLATTEN = $(foreach lib,$(ECO_LIBERTY),read_liberty -lib $(lib);) \
+              read_verilog $(ECO_NETLIST); hierarchy -top $(DESIGN); \
+              setattr -mod -unset keep_hierarchy A:keep_hierarchy; flatten; \
+              write_json $(ECO_WORK)/netlist.json
+
+.PHONY: eco eco-cone
+
+eco-cone: eco-synth
+	test -f $(ECO_NETLIST) || { echo "eco: no netlist $(ECO_NETLIST), run make eco-synth"; exit 1; }
+	mkdir -p $(ECO_WORK)
+	$(YOSYS) -q -p '$(ECO_FLATTEN)'
+	python3 eco/eco_cone.py $(ECO_WORK)/netlist.json $(ECO_WORK)/cone.tcl $(ECO_CONE_ARGS)
+
+eco: eco-cone
+	mkdir -p $(ECO_LAYOUT)
+	ECO_BASE_ODB=$(ECO_BASE_RESULTS)/6_final.odb ECO_BASE_SDC=$(ECO_BASE_RESULTS)/6_final.sdc \
+	ECO_BASE_CHAINS=$(ECO_BASE_RESULTS)/scan_chains.txt ECO_CONE=$(ECO_WORK)/cone.tcl \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	grep -q "FLW-0972" $(FLOW_WORK)/logs/ihp-sg13g2/$(DESIGN)/eco/6_0_eco.log
+	$(ORFS) FLOW_VARIANT=eco SKIP_REPORT_METRICS=1 do-6_report do-gds
+	cp $(ECO_LAYOUT)/6_1_fill.sdc $(ECO_LAYOUT)/6_final.sdc
+
+# Frozen macros and supply wiring, base against eco
+.PHONY: check-frozen
+
+check-frozen:
+	FROZEN_BASE=$(ECO_BASE_RESULTS)/6_final.odb FROZEN_CHANGED=$(ECO_LAYOUT)/6_final.odb \
+	$(OPENROAD) -exit -no_init -no_splash tools/check_frozen.tcl
+
+# ============================================================================
 # Vectors of the changed revision
 # ============================================================================
 
