@@ -106,7 +106,8 @@ global-place:
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 
 flow-ci: global-place
-	$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECK_LEGAL=0
+	$(MAKE) --no-print-directory check-floorplan CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb CHECK_LEGAL=0 \
+	  CHECK_UTILIZATION=0
 	$(MAKE) --no-print-directory signoff-early CHECK_DATABASE=$(RESULTS)/3_3_place_gp.odb
 
 # ============================================================================

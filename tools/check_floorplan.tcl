@@ -18,6 +18,8 @@ set judge_utilization [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHE
 
 set utilization_target  52.0
 set utilization_margin  1.0
+set die_area_low        3680000
+set die_area_high       3790000
 set aspect_low          4.5
 set aspect_high         5.5
 set sram_master         RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -243,6 +245,14 @@ check outline {
     [format "die %.2f x %.2f um, aspect %.2f:1 (%.1f to %.1f)" $width $height $aspect $aspect_low $aspect_high]
 }
 
+# The die area that 52 % utilization gives with the placed area at RTL
+# freeze, judged on every database, the global placement's included
+check die-area {
+  set area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+  list [expr {$area >= $die_area_low && $area <= $die_area_high}] \
+    [format "%.0f um2 (%.0f to %.0f)" $area $die_area_low $die_area_high]
+}
+
 # Utilization is the area of every placed standard cell and macro over the
 # core area, fill and decap cells aside.
 check utilization {
@@ -262,8 +272,9 @@ check utilization {
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
   set percent [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 
-  # The target holds at placement. Later databases carry the tree and hold
-  # buffers, so their figure is reported without a verdict.
+  # The target holds at placement. A global placement lacks the repair
+  # buffers, and later databases carry the tree and hold buffers, so their
+  # figure is reported without a verdict.
   if {!$judge_utilization} {
     list skip [format "%.1f %% (cells %.0f um2, macros %.0f um2); the target applies at placement" \
       $percent $cell_area $macro_area]
