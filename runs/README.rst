@@ -66,6 +66,8 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 15b  15_outline.rst                      global route  +0.041     0          +0.107 / +0.001  0         \-   \-            \-
 15t  15_outline.rst                      placement     stopped    \-         \-               \-        \-   \-            \-
 16   16_stock_tree_signoff.rst           sign-off      -0.460     -8.29      +0.052 (worst)   0         0    1,221,804     \-
+17   17_designed_tree.rst                global route  +0.094     0          +0.060 / +0.046  0         \-   \-            \-
+17   17_designed_tree.rst                sign-off      +0.019     0          +0.036 (worst)   0         0    1.215 mm2     \-
 18p  18_capture_flops.rst                placement     -0.004     -0.004     -0.655 / -0.270  \-        \-   \-            \-
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
