@@ -42,8 +42,24 @@ Hold WNS, slow / fast            -0.638 / -0.263 ns          -0.655 / -0.270 ns
 The one failing endpoint lies in the transport (gather[49] to
 broadcast[0][109]), outside the slices, which repair after the tree takes.
 
-3. Not Checked
+3. Run 18 to GDS
+================
+
+Run 18 took commit b5ef190, which holds this change and run 17's tree, from
+an empty build folder to GDS with ``make final`` at eight threads. Only
+three sign-off groups were run on it (``signoff run --only
+electrical,slack,clocks``)::
+
+    PASS  electrical   19 of 19 items passed, 105 s
+    FAIL  slack        38 of 39 items passed, 105 s
+          fail setup/func/slow_1p08V_125C: -0.1151 ns (at least 0), u_deorient/shift_q[0]$_SDFFCE_PP0P_/Q to u_deorient/linear_a[2]$_DFFE_PP_/D; 1 of 15670 endpoints miss, by 0.1151 ns in all
+    PASS  clocks       16 of 16 items passed, 202 s
+
+Every SRAM output now meets its limit. One deorientation path misses setup
+by 0.115 ns; its cause has not been read yet.
+
+4. Not Checked
 ==============
 
-Run 18p was not taken past placement. The change is not in run 17, whose
-sign-off is the design's current result.
+DRC, LVS, the other sign-off groups and the own scripts were not run on
+run 18. Run 17 stays the design's current full sign-off.

@@ -69,6 +69,7 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 17   17_designed_tree.rst                global route  +0.094     0          +0.060 / +0.046  0         \-   \-            \-
 17   17_designed_tree.rst                sign-off      +0.019     0          +0.036 (worst)   0         0    1.215 mm2     \-
 18p  18_capture_flops.rst                placement     -0.004     -0.004     -0.655 / -0.270  \-        \-   \-            \-
+18   18_capture_flops.rst                sign-off (3)  -0.115     -0.115     \-               0         \-   \-            \-
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and
