@@ -725,6 +725,46 @@ proc report_change {stage} {
   return [list $setup $hold]
 }
 
+# Setup guard on the change's own registers. The placement estimate read
+# the change 1.33 ns better than its first extraction on run 18's base
+# (+0.251 against -1.084 ns), and a net that repair has changed has no
+# extracted parasitics until the next extraction (EST-0026), so repair aims
+# past zero on these registers alone: their clock pins get the clock's setup
+# uncertainty plus the guard while repair runs, and lose it afterwards. A
+# global margin would also set repair on thousands of base endpoints that
+# it may not touch.
+set base_setup_uncertainty ""
+set sdc_in [open $::env(ECO_BASE_SDC)]
+foreach line [split [read $sdc_in] "\n"] {
+  regexp {^set_clock_uncertainty -setup ([0-9.]+) \{?clk_core\}?$} $line -> base_setup_uncertainty
+}
+close $sdc_in
+if {![string is double -strict $base_setup_uncertainty]} {
+  utl::error FLW 988 "ECO: no setup uncertainty of clk_core in $::env(ECO_BASE_SDC)."
+}
+
+proc guard_pins {} {
+  set pins {}
+  foreach entry $::targets {
+    set name "[[lindex $entry 0] getName]/CLK"
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      utl::error FLW 989 "ECO: clock pin $name of the change not found."
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc guard_change {guard} {
+  set_clock_uncertainty -setup [expr {$::base_setup_uncertainty + $guard}] [guard_pins]
+  utl::info FLW 990 "ECO: setup guard of $guard ns on [llength [guard_pins]] registers of the change."
+}
+
+proc unguard_change {} {
+  unset_clock_uncertainty -setup [guard_pins]
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 dict for {corner factor} $cap_scale {
   scaled_layer_rc $::env(PLATFORM_DIR)/setRC.tcl $corner $factor
@@ -736,10 +776,13 @@ report_change "placement estimate before repair"
 # the routed wires of the new nets
 set placed_setup_margin 0.2
 set placed_hold_margin  0.05
+set placed_setup_guard  1.0
 set repair_start [snapshot_insts]
 hold_base
 repair_design_helper
+guard_change $placed_setup_guard
 repair_timing -setup -setup_margin $placed_setup_margin -repair_tns 100
+unguard_change
 repair_timing -hold -setup_margin 0 -hold_margin $placed_hold_margin
 release_base
 report_change "placement estimate after repair"
@@ -1076,24 +1119,35 @@ lassign [report_change "route round 1, extracted"] setup_slack hold_slack
 report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
 
-# A second round runs only where the change's own endpoints miss, on the
-# extracted parasitics
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Further rounds run only where the change's own endpoints miss, on the
+# extracted parasitics, with a smaller guard for the nets that repair
+# changes and that keep no extracted parasitics until the next round
+set route_round  1
+set max_rounds   3
+set routed_setup_guard 0.4
+while {($setup_slack < 0 || $hold_slack < 0) && $route_round < $max_rounds} {
+  incr route_round
   set reference_insts [snapshot_insts]
   set reference_nets  [snapshot_nets]
   global_route -start_incremental
   hold_base 1
+  guard_change $routed_setup_guard
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  unguard_change
   repair_timing -hold -setup_margin 0 -hold_margin 0.02
   release_base
   utl::info FLW 979 "ECO: [make_room $reference_insts] filler cells removed for repair."
   legalize
   global_route -end_incremental
-  route_changed 2
-  extract $::env(RESULTS_DIR)/6_0_eco_route_2.odb
-  report_change "route round 2, extracted"
+  route_changed $route_round
+  extract $::env(RESULTS_DIR)/6_0_eco_route_$route_round.odb
+  lassign [report_change "route round $route_round, extracted"] setup_slack hold_slack
   report_checks -path_delay max -format end -group_path_count 10
   report_checks -path_delay min -format end -group_path_count 10
+}
+if {$setup_slack < 0 || $hold_slack < 0} {
+  utl::warn FLW 991 "ECO: the change still misses after $route_round route rounds\
+    (setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns)."
 }
 
 # ----------------------------------------------------------------------------
