@@ -621,9 +621,9 @@ proc on_new_net {inst} {
 
 # In the timing round after routing, base nets that reach a new cell stay
 # free too, since repair_timing connects clones to them (ODB-0373 on
-# u_solver/tp_1[12] in the trial on run 18). Before routing they stay held,
-# or repair_design buffers them in front of held loads (RSZ-3006 on
-# cfg_addr[0]).
+# u_solver/tp_1[12] in the trial on run 18), and so they do in the timing
+# repair before routing. During repair_design they stay held, or it buffers
+# them in front of held loads (RSZ-3006 on cfg_addr[0]).
 proc on_new_inst {net} {
   foreach iterm [$net getITerms] {
     if {![dict exists $::before_insts [[$iterm getInst] getName]]} {
@@ -780,6 +780,11 @@ set placed_setup_guard  1.0
 set repair_start [snapshot_insts]
 hold_base
 repair_design_helper
+# repair_timing connects clones and rebuffered loads to the base nets that
+# reach a new cell (ODB-0373 on u_solver/c0_1[3] with the guard on run 20's
+# base), so those nets are free from here on
+release_base
+hold_base 1
 guard_change $placed_setup_guard
 repair_timing -setup -setup_margin $placed_setup_margin -repair_tns 100
 unguard_change
