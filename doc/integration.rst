@@ -84,23 +84,22 @@ other. In scan shift both run at 25 MHz. Each clock has its own tree from its
 pin, a trunk along the channel's centre line (specification, section 12.5).
 The chip balances its own registers against the insertion delays in the
 following table, the earliest and latest rising arrival at the block's
-registers from the clock pin, taken from the base revision's timing models
-of run 17 (section 7).
+registers from the clock pin. They are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the base revision's timing models, written
+by ``make views`` from run 20's final database (section 7), one corner a
+session.
 
 ========  ======================  ======================
 Corner    clk_core, min / max     clk_fmt, min / max
 ========  ======================  ======================
-slow      2.157 / 2.735 ns        0.899 / 0.932 ns
-typ       1.388 / 1.743 ns        0.577 / 0.598 ns
-fast      0.953 / 1.188 ns        0.402 / 0.416 ns
+slow      2.201 / 2.897 ns        0.882 / 0.918 ns
+typ       1.435 / 1.856 ns        0.570 / 0.594 ns
+fast      1.005 / 1.276 ns        0.404 / 0.420 ns
 ========  ======================  ======================
 
-Run 20, the base revision's current layout, has the same tree with the
-SRAM capture flops placed beside their pins. Its views were written
-(``make views``, 13 of 13 checks passed), but the table above has not been
-read from its timing models. Its sign-off run gave mean arrivals of
-2.669, 1.733 and 1.208 ns for clk_core and 0.950, 0.612 and 0.430 ns for
-clk_fmt at the slow, typical and fast corners.
+Run 20's sign-off run gave mean arrivals of 2.669, 1.733 and 1.208 ns for
+clk_core and 0.950, 0.612 and 0.430 ns for clk_fmt at the slow, typical and
+fast corners.
 
 The changed revision keeps the base's clock tree, so the same figures apply
 to it within the three new sinks' load on one leaf.

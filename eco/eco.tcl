@@ -524,6 +524,110 @@ proc legalize {} {
   check_placement -verbose
 }
 
+# Wire-length placement of the new cells
+# Legalized from one anchor, the cone's gates fell in random order over
+# 100 x 95 um, and the comparator's 21-gate path ran about 60 um from gate
+# to gate (run 20's base, first extraction -0.868 ns against +0.630 on the
+# placement estimate). Each new cell is moved, 40 times over, to the mean
+# of the nets that it is on: base cells within the spread radius of the
+# branch register stay where they are and pull, new cells follow. Clock, scan enable and nets with more pins than the limit are
+# left out. Fill is then cleared at each cell's place, and legalization
+# moves it to the nearest free site.
+set units [$block getDbUnitsPerMicron]
+set spread_radius [expr {300 * $units}]
+set spread_pin_limit 16
+set spread_passes 40
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+# Each net pulls once, towards the mean of its other pins (the clique
+# model with weights 1/(pins - 1)), so that a wide enable net does not
+# outweigh the two-pin nets of the comparator's path
+set spread_cells [dict create]
+foreach inst $created_insts {
+  dict set spread_cells [$inst getName] [list {*}[inst_centre $inst] {}]
+}
+dict for {name state} $spread_cells {
+  set inst [$block findInst $name]
+  set pulls {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+        || $net eq $clock_net || $net eq $enable_net || [llength [$net getITerms]] > $spread_pin_limit} {
+      continue
+    }
+    set fixed_x 0.0
+    set fixed_y 0.0
+    set fixed_count 0
+    set links {}
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      set other_name [$other_inst getName]
+      if {$other_name eq $name || [string match sg13g2_antenna* [[$other_inst getMaster] getName]]} {
+        continue
+      }
+      if {[dict exists $spread_cells $other_name]} {
+        lappend links $other_name
+        continue
+      }
+      lassign [inst_centre $other_inst] x y
+      if {abs($x - $anchor_x) + abs($y - $anchor_y) > $spread_radius} {
+        continue
+      }
+      set fixed_x [expr {$fixed_x + $x}]
+      set fixed_y [expr {$fixed_y + $y}]
+      incr fixed_count
+    }
+    if {$fixed_count + [llength $links] > 0} {
+      lappend pulls [list $fixed_x $fixed_y $fixed_count $links]
+    }
+  }
+  lassign $state x y
+  dict set spread_cells $name [list $x $y $pulls]
+}
+for {set pass 0} {$pass < $spread_passes} {incr pass} {
+  dict for {name state} $spread_cells {
+    lassign $state x y pulls
+    if {[llength $pulls] == 0} {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pull $pulls {
+      lassign $pull net_x net_y count links
+      foreach link $links {
+        lassign [dict get $spread_cells $link] link_x link_y
+        set net_x [expr {$net_x + $link_x}]
+        set net_y [expr {$net_y + $link_y}]
+      }
+      set count [expr {$count + [llength $links]}]
+      set sum_x [expr {$sum_x + $net_x / $count}]
+      set sum_y [expr {$sum_y + $net_y / $count}]
+    }
+    dict set spread_cells $name [lreplace $state 0 1 [expr {$sum_x / [llength $pulls]}] [expr {$sum_y / [llength $pulls]}]]
+  }
+}
+set core [$block getCoreArea]
+set spread_span 0
+dict for {name state} $spread_cells {
+  lassign $state x y
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set left [expr {max([$core xMin], min([$core xMax] - $width, round($x - $width / 2.0)))}]
+  set bottom [expr {max([$core yMin], min([$core yMax] - $height, round($y - $height / 2.0)))}]
+  $inst setLocation $left $bottom
+  $inst setPlacementStatus PLACED
+  incr removed_fill [clear_fillers $left $bottom [expr {2 * $width * $height}]]
+  set spread_span [expr {max($spread_span, abs($left - $anchor_x) + abs($bottom - $anchor_y))}]
+}
+utl::info FLW 992 "ECO: [dict size $spread_cells] new cells placed by wire length, up to\
+  [format %.1f [expr {$spread_span / double($units)}]] um from $anchor_name."
+
 global_connect
 legalize
 
@@ -557,7 +661,6 @@ dict for {bit loads} $boundary_loads {
     lassign $load load_inst load_pin
     lappend pins {*}[get_pins -of_objects [get_cells $load_inst] -filter "name == $load_pin"]
   }
-  set units [$block getDbUnitsPerMicron]
   for {set step 0} {$step < $count} {incr step} {
     set x [expr {($driver_x + ($anchor_x - $driver_x) * $step / double($count)) / $units}]
     set y [expr {($driver_y + ($anchor_y - $driver_y) * $step / double($count)) / $units}]
