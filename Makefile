@@ -73,9 +73,12 @@ timing:
 # Picture of the placed design for runs/img
 IMAGE_FILE  ?= runs/img/placed.png
 IMAGE_WIDTH ?= 1200
+IMAGE_AREA  ?=
+IMAGE_GROUPS ?=
 
 layout-image:
 	IMAGE_DATABASE=$(RESULTS)/$(TIMING_STAGE).odb IMAGE_FILE=$(IMAGE_FILE) IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	IMAGE_AREA="$(IMAGE_AREA)" IMAGE_GROUPS="$(IMAGE_GROUPS)" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui -no_splash -exit tools/flow_image.tcl
 
 # ============================================================================

@@ -15,3 +15,20 @@ bedstraw_pde,setup_slack_ns,0.290649
 bedstraw_pde,synth_cells,67536
 bedstraw_pde,timed_endpoints,31939
 bedstraw_pde,wire_length_um,3.88163e+06
+bedstraw_pde-eco,bench_cycles,16649
+bedstraw_pde-eco,bench_cycles_per_kpixel,4000
+bedstraw_pde-eco,bench_latency_cycles,61
+bedstraw_pde-eco,cell_area_um2,1.22015e+06
+bedstraw_pde-eco,core_area_um2,3.6738e+06
+bedstraw_pde-eco,die_area_um2,3.72319e+06
+bedstraw_pde-eco,eco_cells_changed,311
+bedstraw_pde-eco,excepted_endpoints,1030
+bedstraw_pde-eco,exceptions,10
+bedstraw_pde-eco,hold_slack_ns,0.057274
+bedstraw_pde-eco,max_delays_ns,7
+bedstraw_pde-eco,period_ns,7.04
+bedstraw_pde-eco,power_mw,103.453
+bedstraw_pde-eco,setup_slack_ns,0.232186
+bedstraw_pde-eco,synth_cells,67844
+bedstraw_pde-eco,timed_endpoints,31957
+bedstraw_pde-eco,wire_length_um,3.92765e+06
