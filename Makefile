@@ -278,9 +278,9 @@ signoff-own:
 	LOG_DIR=build/signoff/own tools/run_ci.sh $(SIGNOFF_OWN)
 
 # Changed revision, laid out on the base's final database
-SIGNOFF_ECO_OWN = check-frozen eco-scan-shift
+SIGNOFF_ECO_OWN = check-frozen eco-scan-shift eco-reset4 eco-latency
 
-.PHONY: eco-signoff eco-signoff-run eco-signoff-own eco-scan-shift
+.PHONY: eco-signoff eco-signoff-run eco-signoff-own eco-scan-shift eco-reset4 eco-latency
 
 eco-signoff: eco
 	$(MAKE) --no-print-directory eco-signoff-run; run=$$?; \
@@ -295,6 +295,16 @@ eco-signoff-own:
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift FLOW_VARIANT=eco SCAN_BUILD=$(CURDIR)/build/scan-eco
+
+# The four-state reset simulation on the changed RTL's synthesized netlist,
+# and the latency bench on the changed RTL
+eco-reset4:
+	$(MAKE) --no-print-directory reset4 RESET4_NETLIST=$(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/eco_synth/1_2_yosys.v \
+	  RESET4_BUILD=$(CURDIR)/build/reset4-eco
+
+eco-latency: eco-src
+	$(MAKE) --no-print-directory latency LATENCY_BUILD=$(CURDIR)/build/latency-eco \
+	  RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')"
 
 # Utilization is judged on the placed database, where the specification sets
 # it, and everything else on the final one

@@ -27,10 +27,12 @@ For the same input the two revisions differ only in pixels with
 0 < c0 <= tp >> BRANCH_SHIFT, which take the surface branch in the base and
 the double-bounce branch in the changed revision. A configuration write to
 address 0x03 drains the pipeline in both revisions and has an effect only in
-the changed one. The changed revision is to be the base's routed database
-with the change's cells added by an ECO script (eco/), so that its pins,
-macros, grid and clock tree are those of the base. That script has not yet
-produced a layout that passes sign-off.
+the changed one. The changed revision is the base's routed database (run 20)
+with the change's cells added by the ECO script in eco/ (run 21): 311 cells
+added, 9 removed, none resized or moved. Its pins, macros, supply grid and
+clock tree are those of the base, and its three new flops hang on the spare
+leaf clkbuf_late_change. Both revisions passed their release runs (run 21,
+commit 5c2c394); the README gives the verdict lines.
 
 2. Pins
 =======
@@ -101,8 +103,9 @@ Run 20's sign-off run gave mean arrivals of 2.669, 1.733 and 1.208 ns for
 clk_core and 0.950, 0.612 and 0.430 ns for clk_fmt at the slow, typical and
 fast corners.
 
-The changed revision keeps the base's clock tree, so the same figures apply
-to it within the three new sinks' load on one leaf.
+The changed revision keeps the base's clock tree. Its own timing models
+(run 21) give the same figures within 1 ps (clk_core at the slow corner
+2.201 / 2.898 ns).
 
 5. Resets
 =========
@@ -119,8 +122,8 @@ Eight scan chains run from ``scan_in[N]`` to ``scan_out[N]``. Shift mode holds
 ``test_mode`` and ``scan_en`` at 1, which bypasses the reset synchronizers
 and forces every clock gate on. The chains of the base revision are listed
 in the following table (runs 17 and 20). The changed revision's three new
-flops join chain 3 after u_solver/surface_2, so that chain becomes three
-flops longer.
+flops join chain 3 after u_solver/surface_2, so that chain is 1,056 flops
+long there (run 21, where ``make eco-scan-shift`` passed all eight chains).
 
 =======  ========  ===================================  ================================
 Chain    Clock     Length                               Ports
@@ -199,10 +202,9 @@ The SRAM's timing and power come from its own Liberty views, and its fast
 corner uses the -55 C view in place of -40 C. Every figure that involves the
 SRAM's timing rests on that model.
 
-The base revision's views were last built from run 20's final database,
-where ``make views`` passed its 13 checks. The views of the changed
-revision have not been built, because the ECO stage has not yet written its
-layout. No view has been used at chip level: the
+The base revision's views were last built from run 20's final database and
+the changed revision's from run 21's, and ``make views`` passed its 13 checks
+on each. No view has been used at chip level: the
 models have not been compared with the block's flat timing at its ports,
 and the abstract has not been placed, gridded or routed in a chip
 floorplan. Scan shift has no timing model.

@@ -429,9 +429,12 @@ allow that edge in the reset timing but never see it. The scan bench does not
 simulate a capture cycle, and Verilator reads an unknown on the scan path as
 0. No ATPG or fault simulation has been run.
 
-The changed revision has been run at the function level only (bench,
-coverage and mutants on the patched copy). Its gate-level simulation,
-equivalence, scan shift and every layout check wait for its layout, which
-the ECO script has not yet written. The coverage exclusion that it keeps from the base rests on
+The changed revision's layout (run 21) passed its release run, with
+gate-level simulation and equivalence against the changed RTL's own
+synthesis, and ``make eco-scan-shift`` passed its eight chains. Its RTL
+comparison and gate-level simulation rest on the same kinds of evidence as
+the base's. The coverage exclusion that it keeps from the base rests on
 the model's divisor searches, not on a proof, for the pixels that the new
-rule moves to the double-bounce branch.
+rule moves to the double-bounce branch. The four-state reset simulation
+(``make reset4``) and the latency bench have not been run on the changed
+revision.

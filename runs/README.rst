@@ -72,6 +72,8 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 18   18_capture_flops.rst                sign-off (3)  -0.115     -0.115     \-               0         \-   \-            \-
 19   19_capacitance_scale.rst            route repair  crashed    \-         \-               \-        \-   \-            \-
 20   19_capacitance_scale.rst            sign-off      +0.291     0          +0.058 (worst)   0         0    1.217 mm2     \-
+21   21_late_change.rst (base)           release       +0.291     0          +0.058 (worst)   0         0    1.217 mm2     58,162 logic
+21   21_late_change.rst (changed)        release       +0.232     0          +0.057 (worst)   0         0    1.220 mm2     58,467 logic
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and

@@ -15,7 +15,10 @@ base's routed database (``eco/eco_cone.py``, ``eco/eco.tcl``), places the
 new cells by legalization beside the branch register, puts the flops on
 clkbuf_late_change and into scan chain 3, and routes only the nets that the
 change touched. Every trial ran on a copy of a routed base database at four
-threads. None has yet produced a routed database of the changed revision.
+threads, except the fifth, at eight. The fourth wrote the first routed
+database of the changed revision, which missed setup. Run 21
+(``21_late_change.rst``) is the stage on run 20's base that met timing and
+was signed off.
 
 2. Trial on Run 16
 ==================
@@ -97,11 +100,23 @@ unchanged). The change's own paths still miss setup by 0.491 ns after
 extraction, and no sign-off group or scan shift has run on this database.
 It rests on run 18's base, not on run 20's.
 
-4. Open
-=======
+4. Fifth Trial and Run 21
+=========================
 
-The only routed database of the changed revision misses setup by 0.491 ns
-on the change's paths and was built on run 18's base. No sign-off group or
-scan shift has run on a changed layout, and the changed revision has no
-views. The 1.3 ns gap between the placement
-estimate and the extraction of the new nets has not been read path by path.
+The 0.491 ns miss of the fourth trial lay on the comparator's path from
+u_solver/branch_shift[0] and from u_solver/tp_1 (-0.115 ns) to
+u_solver/surface_2, 21 gates deep. Read gate by gate against the placement
+estimate, each gate was about 30 % slower on the extracted wires, and the
+gates lay in random order over 100 x 95 um, about 60 um apart along the path,
+since legalization had spread them from one anchor. Nets that repair had
+changed also had no extracted parasitics in round 2 (EST-0026), which made
+round 2's repair read them too well.
+
+The fifth trial (commit 248582f, run 20's base) added a setup guard of 1.0 ns
+on the change's registers during the repair before routing. Repair then needed
+to free the base nets that reach new cells there too (ODB-0373 on
+u_solver/c0_1[3] without that). It reached +0.630 ns on the estimate and
+-0.868 ns after the first extraction, and was stopped in its second round.
+Run 21 (commit 453b2cb) also placed the new cells by wire length and met
+timing in its first round (+1.210 ns on the change, +0.232 ns for the
+design).
