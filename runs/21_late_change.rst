@@ -120,9 +120,12 @@ The release runs ended:
 Both ran side by side on commit 5c2c394, at six cores each, in 1,050 s and
 1,130 s. The lock group compared the locked limits, and the record group
 compared each revision's figures with ``runs/signoff.csv`` (18 of 18 items
-for the base, 19 of 19 for the changed revision). A release leaves out the kit's extra DRC rules at this size; run
-20's non-release run had found no marker with them, and none has run on run
-21's changed layout. The changed revision's frozen group passed 6 of 6
+for the base, 19 of 19 for the changed revision). A release leaves out the kit's extra DRC rules at this size. Run
+20's non-release run had found no marker with them, and on run 21's changed
+layout ``signoff run signoff/bedstraw_pde_eco.toml --only drc`` (commit
+5c2c394, eight cores, 4,288 s) ran 862 rules and found none either::
+
+    PASS  drc          3 of 3 items passed, 4288 s The changed revision's frozen group passed 6 of 6
 against run 20's final database, with the three new flops as its only
 clock-tree change.
 
