@@ -257,16 +257,35 @@ signoff-function:
 # ============================================================================
 
 # Every result is rebuilt to GDS, the sign-off command judges it, and the
-# project's own scripts follow. Both parts run even when the first fails.
+# project's own scripts follow. The changed RTL's synthesis runs beside the
+# base flow. After the base's final database, the base's sign-off and the
+# changed revision's layout and sign-off run side by side, each with its log
+# in build/signoff. Both run even when the other fails.
 SIGNOFF_OWN = check-final clock-leaf scan-shift reset4 latency
+SIGNOFF_LOG = $(CURDIR)/build/signoff
 
-.PHONY: signoff signoff-run signoff-own check-final clock-leaf clock-report power-sources
+.PHONY: signoff signoff-base signoff-run signoff-own check-final clock-leaf clock-report power-sources
 
-signoff: final
-	$(MAKE) --no-print-directory signoff-run; run=$$?; \
-	$(MAKE) --no-print-directory signoff-own; own=$$?; \
-	$(MAKE) --no-print-directory eco-signoff; eco=$$?; \
-	test $$run -eq 0 -a $$own -eq 0 -a $$eco -eq 0
+signoff:
+	mkdir -p $(SIGNOFF_LOG)
+	$(PART) eco-synth $(MAKE) --no-print-directory eco-synth > $(SIGNOFF_LOG)/eco-synth.log 2>&1 & synth_pid=$$!; \
+	$(PART) flow $(MAKE) --no-print-directory final > $(SIGNOFF_LOG)/flow.log 2>&1; flow=$$?; \
+	wait $$synth_pid; grep -h '^part ' $(SIGNOFF_LOG)/eco-synth.log $(SIGNOFF_LOG)/flow.log; \
+	test $$flow -eq 0 || { tail -30 $(SIGNOFF_LOG)/flow.log; exit 1; }
+	$(MAKE) --no-print-directory signoff-base > $(SIGNOFF_LOG)/base.log 2>&1 & base_pid=$$!; \
+	$(MAKE) --no-print-directory eco-signoff > $(SIGNOFF_LOG)/eco.log 2>&1 & eco_pid=$$!; \
+	wait $$base_pid; base=$$?; wait $$eco_pid; eco=$$?; \
+	grep -h -E '^(part |SIGNOFF |PASS |FAIL |[0-9]+ passed)' $(SIGNOFF_LOG)/base.log $(SIGNOFF_LOG)/eco.log; \
+	test $$base -eq 0 -a $$eco -eq 0
+
+# Each part's wall time goes to its log
+PART = tools/timed_part.sh
+
+signoff-base:
+	$(PART) views-base $(MAKE) --no-print-directory views FLOW_VARIANT=base; views=$$?; \
+	$(PART) signoff-run-base $(MAKE) --no-print-directory signoff-run; run=$$?; \
+	$(PART) own-base $(MAKE) --no-print-directory signoff-own; own=$$?; \
+	test $$views -eq 0 -a $$run -eq 0 -a $$own -eq 0
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from this run's figures
 SIGNOFF_ARGS ?=
@@ -282,10 +301,12 @@ SIGNOFF_ECO_OWN = check-frozen eco-scan-shift eco-reset4 eco-latency
 
 .PHONY: eco-signoff eco-signoff-run eco-signoff-own eco-scan-shift eco-reset4 eco-latency
 
-eco-signoff: eco
-	$(MAKE) --no-print-directory eco-signoff-run; run=$$?; \
-	$(MAKE) --no-print-directory eco-signoff-own; own=$$?; \
-	test $$run -eq 0 -a $$own -eq 0
+eco-signoff:
+	$(PART) eco-layout $(MAKE) --no-print-directory eco; layout=$$?; \
+	$(PART) views-eco $(MAKE) --no-print-directory views FLOW_VARIANT=eco; views=$$?; \
+	$(PART) signoff-run-eco $(MAKE) --no-print-directory eco-signoff-run; run=$$?; \
+	$(PART) own-eco $(MAKE) --no-print-directory eco-signoff-own; own=$$?; \
+	test $$layout -eq 0 -a $$views -eq 0 -a $$run -eq 0 -a $$own -eq 0
 
 eco-signoff-run:
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --out build/signoff/$(DESIGN)-eco $(SIGNOFF_ARGS)
