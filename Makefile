@@ -344,7 +344,7 @@ ECO_PATCHES   = $(sort $(wildcard eco/*.patch))
 ECO_VARIANT  ?= eco_synth
 ECO_RESULTS   = $(FLOW_WORK)/results/ihp-sg13g2/$(DESIGN)/$(ECO_VARIANT)
 
-.PHONY: eco-src eco-synth eco-signoff-function eco-signoff-ci
+.PHONY: eco-src eco-synth eco-signoff-function eco-signoff-ci eco-model-test
 
 eco-src:
 	rm -rf $(ECO_STAGE)
@@ -371,6 +371,14 @@ eco-signoff-function: eco-src
 # The changed revision's bench, for CI
 eco-signoff-ci: eco-src
 	$(SIGNOFF) run signoff/$(DESIGN)_eco.toml --only lock,design,bench --out build/signoff-eco-ci
+
+# The model's own tests, patched for the changed rule. ECO_MODEL_BASE=1 runs
+# them on the base model instead, where they must fail.
+ECO_MODEL_BASE ?= 0
+
+eco-model-test: eco-src
+	cd $(if $(filter 1,$(ECO_MODEL_BASE)),$(CURDIR),$(ECO_SRC)) && python3 -m pytest -q -p no:cacheprovider \
+	  $(ECO_SRC)/tests/model
 
 # ============================================================================
 # Late change layout
@@ -526,8 +534,8 @@ views-check-case:
 # Continuous integration
 # ============================================================================
 
-CI_STEPS = signoff-function eco-signoff-ci eco-vectors-check model-test vectors-check coeffs-check gappa \
-           unit latency flow-ci
+CI_STEPS = signoff-function eco-signoff-ci eco-vectors-check eco-model-test model-test vectors-check \
+           coeffs-check gappa unit latency flow-ci
 
 .PHONY: ci
 

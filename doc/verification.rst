@@ -303,18 +303,18 @@ repository.
 
 The changed revision ``bedstraw_pde-eco`` takes the surface branch when
 c0 > (tp >> BRANCH_SHIFT), where BRANCH_SHIFT is the 3-bit register at
-address 0x03, reset to 7 by a core reset only. Its model, vector generator
-and testbench are the base files with ``eco/model.patch`` and
-``eco/tb.patch`` applied, in the copy that ``make eco-src`` writes to
-``build/eco/src``. ``make eco-vectors`` writes the changed revision's cases
-into ``tests/cases/eco/`` from the patched generator, and ``make
-eco-vectors-check`` fails when they differ from its output, as it did with
+address 0x03, reset to 7 by a core reset only. Its model, vector generator,
+model tests and testbench are the base files with ``eco/model.patch``,
+``eco/tests.patch`` and ``eco/tb.patch`` applied, in the copy that ``make
+eco-src`` writes to ``build/eco/src``. ``make eco-vectors`` writes the
+changed revision's cases into ``tests/cases/eco/`` from the patched
+generator, and ``make eco-vectors-check`` fails when they differ from its output, as it did with
 branch bit 2 of one result changed in a copy of ``branch_shift.exp.hex``.
 
 The patched testbench reads its cases from ``tests/cases/eco/``. It keeps
 the eleven runs of section 2 and adds ``branch_shift``, which makes twelve,
 the most that the sign-off command runs. ``branch_shift`` plays one case in
-three parts with random input gaps, random ``out_ready`` with stalls and a
+four parts with random input gaps, random ``out_ready`` with stalls and a
 drifting clk_fmt. The parts are listed in the following table.
 
 =====================  =======  ====================================================
@@ -331,6 +331,8 @@ Resets                 111      The field at 0 or 1, then a core reset, a format
                                 reset, both together, a write on the word before a
                                 formatter reset, and a core reset on the word after
                                 a write
+Negative divisor       1        One window at the reset value 7 that takes double
+                                bounce with d = -1
 =====================  =======  ====================================================
 
 At shift 0, c0 - tp = 2 (a - t22r - t33r) is even, so its three windows have
@@ -350,10 +352,35 @@ reset, the results must follow the reset value 7. After a formatter reset
 alone they must follow the value written before it, including a write accepted
 on the word before the reset.
 
+The changed rule sends pixels with 0 < c0 <= tp >> BRANCH_SHIFT to the
+double-bounce branch, where the argument of section 5.2 for d >= 0 does not
+hold, because it needs c0 <= 0. A negative d needs base < 0, so that pvc = 0
+and d = t22r - a, and a > t22r, which the rounding of the elements and of the
+transport allows when ``|t23_im|`` is close to t22 and t33. The window of the
+last part has k1 = 0 and k3 close to j k2, with 13 pixels whose rounded
+(t22, t33, ``|t23_im|``) are (165, 166, 166) and 12 whose rounded values are
+(166, 165, 166). It gives t22r = t33r = 129 and a = 130, so d = -1 (vm 2),
+and c0 = 2 with tp = 258, so the window takes double bounce at every
+BRANCH_SHIFT, the reset value included. The model gives q = 0 and f = 1,
+and pd is clamped to 0. The base rule takes surface there with s = 0. The
+patched generator finds the window by a short search of k2 and k3 near that
+construction (``negative_divisor_window``).
+
+The changed revision's sign-off configuration therefore holds no coverage
+exclusion. At the last run of ``signoff run signoff/bedstraw_pde_eco.toml
+--only lock,design,bench,coverage``, all 778 counted lines and 260 counted
+branches were reached. With the cases from before the last part, the same
+run reached 259 of 260 branches and missed only the negative-divisor arm of
+``power_sum`` in ``bpde_solver``. Note that the arm does not change a result.
+A negative divisor gives q = 0, and the scale tree takes a negative ps or pd
+as zero, so a copy of the changed RTL without the arm passed all twelve runs,
+and the part has not been seen to fail alone on a wrong design.
+
 On the changed RTL (``eco/rtl.patch``) all twelve runs passed, both run
 one by one and under ``signoff run --only design,bench`` with
-``eco/design.json`` (design 14 of 14 items and bench 16 of 16, 11 s,
-cycles_per_kpixel 4,000).
+``eco/design.json``. At the last run of ``make eco-signoff-ci``, with the
+negative-divisor part, lock, design (14 of 14 items) and bench (16 of 16
+items, 12 s) passed, and cycles_per_kpixel was 4,000.
 
 Each part was seen to fail on a wrong design. The patched testbench on the
 base RTL stopped ``branch_shift`` at the first rule window (``word 26:
@@ -398,18 +425,61 @@ config        176      1       Its BRANCH_SHIFT writes (5, 7, 0xFFFF and
 random        264      0
 resets        386      4
 bright        136      5       Inputs differ (see below)
-branch_shift  199      116     Base model on the changed revision's inputs
+branch_shift  200      117     Base model on the changed revision's inputs
 ============  =======  ======  ===========================================
 
 The bright case's inputs differ between the revisions, because its divider
 searches run under each revision's rule and find other windows for divisor 1
 and the quotients 32,767 to 65,535. Its count is that of the base model on the
-changed revision's inputs. Neither revision's search finds a window with a
-negative divisor.
+changed revision's inputs. Neither revision's search in ``model/sweeps.py``
+finds a window with a negative divisor, although the changed revision has one
+(the last part of ``branch_shift``).
 
-The model's own tests (``tests/model``) are not patched. On the changed model
-one of 37 fails, ``test_pure_volume``, whose window has c0 = 1 and tp = 2,441
-and so takes double bounce at shift 7.
+``eco/tests.patch`` adapts the model's own tests (``tests/model``) to the
+changed rule, and ``make eco-model-test`` runs them on the patched model in
+the copy. ``test_pure_volume``, whose window has c0 = 1 and tp = 2,441, now
+expects double bounce at shift 7 (branch code 0b1010), and the test of
+unused addresses writes 0x04, 0x83, 0x0B and 0xFF instead of 0x03. The tests
+that were added or extended are listed in the following table.
+
+=============================================  ================================
+Test                                           Check
+=============================================  ================================
+branch_shift_zero_and_seven                    A window of t11 alone (c0 = tp =
+                                               3,052) takes surface at 7 and
+                                               double bounce at 0, data 0xFFF8
+                                               is taken as 0
+branch_threshold_boundary                      c0 = tp >> shift takes double
+                                               bounce and one above takes
+                                               surface, at shifts 7 and 3, and
+                                               at shift 0 with tp and tp + 2,
+                                               each result worked by hand
+negative_divisor_window                        The window of the last part of
+                                               ``branch_shift`` gives d = -1
+                                               and the result (0, 0, 0, 260,
+                                               0b1010)
+branch_shift_reset_value                       The field is 7 in a new engine,
+                                               with the same results as a
+                                               write of 7
+core_reset_restores_registers_and_position     The field returns to 7 after a
+                                               core reset, with the other
+                                               registers
+branch_shift_formatter_reset_keeps_field       A formatter reset keeps a
+                                               written 0, a core reset
+                                               restores 7
+branch_shift_write_mid_tile                    A write of 0 between the second
+                                               and third of four completing
+                                               pixels keeps the tile's
+                                               position, the first two results
+                                               keep shift 7 and the last two
+                                               take shift 0
+=============================================  ================================
+
+At the last run ``make eco-model-test`` passed 48 of 48 tests and ``make
+model-test`` 37 of 37 on the base model. With ``ECO_MODEL_BASE=1`` the
+patched tests run on the base model, and 13 of 48 failed. On copies of the
+changed model, a rule of c0 >= (tp >> shift) failed 5 tests and a reset value
+of 0 failed 6.
 
 7. Not yet run
 ==============
@@ -433,8 +503,14 @@ The changed revision's layout (run 21) passed its release run, with
 gate-level simulation and equivalence against the changed RTL's own
 synthesis, and ``make eco-scan-shift`` passed its eight chains. Its RTL
 comparison and gate-level simulation rest on the same kinds of evidence as
-the base's. The coverage exclusion that it keeps from the base rests on
-the model's divisor searches, not on a proof, for the pixels that the new
-rule moves to the double-bounce branch. The four-state reset simulation
-(``make reset4``) and the latency bench have not been run on the changed
-revision.
+the base's. After the release, ``make eco-reset4`` passed all 5 reset cases
+on the changed RTL's synthesized netlist and ``make eco-latency`` measured
+56 cycles on the changed RTL (run 21). The four-state reset simulation has
+not run on a netlist of the changed layout.
+
+The changed revision has no coverage exclusion, because the negative-divisor
+part of ``branch_shift`` reaches the arm that the base excludes (section 6).
+The release run of run 21 used the cases and the exclusion from before that
+part. Since then the lock, design, bench and coverage groups and ``make
+eco-vectors-check`` have passed with the new cases, but no full sign-off run
+of the changed revision has been made with them.

@@ -81,10 +81,10 @@ index 9022fd4..278e05c 100644
          intermediates['position'] = (row - 2, column - 2)
          self.last = intermediates
 diff --git a/model/gen_vectors.py b/model/gen_vectors.py
-index 0fee237..6c6a13f 100644
+index 0fee237..43bfecf 100644
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
-@@ -363,13 +363,186 @@ def case_resets():
+@@ -363,13 +363,225 @@ def case_resets():
      return case
  
  
@@ -172,6 +172,35 @@ index 0fee237..6c6a13f 100644
 +            return rows
 +
 +
++def negative_divisor_window():
++    """Window that the changed rule sends to double bounce with d = -1.
++
++    k1 is 0 and k3 is close to j k2, so that |t23_im| is close to t22 and
++    t33. 13 pixels round to (t22, t33, |t23_im|) = (m, m + 1, m + 1) and 12
++    to (m + 1, m, m + 1), and Re t23 rounds to 0. The transported sums can
++    then give t22r = t33r = t with a = t + 1, so that base < 0, pvc = 0 and
++    d = t22r - a = -1, while c0 = 2 <= tp >> 7. The base rule takes surface
++    there (c0 > 0), so only the changed revision reaches a negative divisor.
++    """
++    for m in range(128, 256):
++        kinds = {}
++        root = math.isqrt(256 * m)
++        for q2 in range(root - 2, root + 3):
++            for i2 in range(32):
++                for step_i in range(-3, 4):
++                    for step_q in range(-3, 4):
++                        samples = (0, 0, i2, q2, step_i - q2, i2 + step_q)
++                        element = [bm.scale_element(raw) for raw in bm.coherency_raw(samples)]
++                        if element[7] == 0 and element[8] == -(m + 1):
++                            kinds.setdefault((element[1], element[2]), samples)
++        if (m, m + 1) in kinds and (m + 1, m) in kinds:
++            window = [kinds[(m, m + 1)]] * 13 + [kinds[(m + 1, m)]] * 12
++            info = sweeps.model_window(window)[1]
++            if info['divisor'] < 0 and not info['surface']:
++                return window
++    raise RuntimeError('no window with a negative divisor')
++
++
 +def case_branch_shift():
 +    rng = random.Random(107)
 +    case = Case('branch_shift')
@@ -257,6 +286,16 @@ index 0fee237..6c6a13f 100644
 +    case.event(EVENT_CORE)
 +    case.config(bm.ADDR_TILE_WIDTH, width)
 +    case.pixels(sensitive_scene(rng, width, 6, 1, 2))
++
++    # negative divisor, reached only under the changed rule
++    window = negative_divisor_window()
++    info = sweeps.model_window(window)[1]
++    case.note('negative divisor at BRANCH_SHIFT 7: t22r %d, t33r %d, a %d, c0 %d, tp %d,'
++              ' d %d, double bounce at every shift' % (
++                  info['rotated'][1], info['rotated'][2], info['a'], info['c0'], info['tp'],
++                  info['d']))
++    case.config(bm.ADDR_TILE_WIDTH, 5)
++    case.pixels(window_rows(window))
 +    return case
 +
 +
@@ -272,7 +311,7 @@ index 0fee237..6c6a13f 100644
                '// Do not edit. Case %s: %d words, %d results.' % (case.name, len(case.entries), len(results))]
      header += ['//   ' + text for text in case.notes]
  
-@@ -391,16 +564,17 @@ def write_case(case, directory):
+@@ -391,16 +603,17 @@ def write_case(case, directory):
  
  def main():
      parser = argparse.ArgumentParser(description='Writes the testbench cases')

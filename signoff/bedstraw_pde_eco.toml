@@ -53,15 +53,6 @@ stage  = "layout"
 reason = "scan flops replace plain flops and the chains are stitched after synthesis"
 
 # ============================================================================
-# Coverage
-# ============================================================================
-
-[[coverage.exclude]]
-module = "bpde_solver"
-text   = ["assign power_sum = divisor_10[19]"]
-reason = "no pixel of the base rule gives a negative divisor (the base configuration gives the proof); the changed rule also sends pixels with 0 < c0 <= tp >> BRANCH_SHIFT to the double-bounce branch, where that proof does not carry over, and the changed model's divisor searches found no negative divisor there either; the divider's unit bench drives negative divisors"
-
-# ============================================================================
 # Clock domain crossings
 # ============================================================================
 
