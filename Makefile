@@ -523,6 +523,36 @@ views-check-case:
 	python3 tools/check_views.py $(VIEWS) --copy $(VIEWS_CASE) $(if $(filter 1,$(VIEWS_BROKEN)),--rename in_valid)
 
 # ============================================================================
+# Power breakdown
+# ============================================================================
+
+# The activity is the one that the sign-off's power check read, so the
+# sign-off must have run on the same final database first.
+POWER_STAGE    ?= 6_final
+POWER_ACTIVITY ?= $(CURDIR)/build/signoff/$(DESIGN)/activity/activity.tcl
+POWER_REPORTS  ?= $(CURDIR)/build/power
+POWER_THREADS  ?= 4
+
+.PHONY: power-breakdown power-breakdown-case
+
+power-breakdown:
+	POWER_DATABASE=$(RESULTS)/$(POWER_STAGE).odb POWER_SPEF=$(RESULTS)/$(POWER_STAGE).spef \
+	POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_SDC=constraints/$(DESIGN)_func.sdc \
+	POWER_REPORTS=$(POWER_REPORTS) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(POWER_THREADS) tools/power_breakdown.tcl \
+	  > $(POWER_REPORTS).log 2>&1 || { tail -20 $(POWER_REPORTS).log; exit 1; }
+	python3 tools/power_breakdown.py $(POWER_REPORTS) $(POWER_REPORTS)/breakdown.txt
+
+# The tables from a small set of reports. With POWER_BROKEN=1 the set has
+# 20 % of its pins without workload activity, and tools/power_breakdown.py must fail.
+POWER_BROKEN ?= 0
+
+power-breakdown-case:
+	mkdir -p $(POWER_REPORTS)
+	python3 tools/power_breakdown.py \
+	  tests/cases/power_breakdown$(if $(filter 1,$(POWER_BROKEN)),_unannotated) $(POWER_REPORTS)/case.txt
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
