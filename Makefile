@@ -452,15 +452,22 @@ VIEWS_MODES    = func shift
 VIEWS_THREADS ?= 2
 VIEWS_VARIANTS = base eco
 
+# The text views name their database relative to the repository, so that
+# every checkout writes the same bytes
+VIEWS_SOURCE   = $(patsubst $(CURDIR)/%,%,$(VIEWS_DATABASE))
+VIEWS_REVISION = $(patsubst eco,changed,$(FLOW_VARIANT))
+
 VIEWS_SESSION = VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_DIR=$(VIEWS) \
+                VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_REVISION=$(VIEWS_REVISION) \
                 PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
                 VIEWS_RCX_RULES=$(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules \
                 VIEWS_LIBRARY=$(DESIGN)_$(FLOW_VARIANT) \
                 $(OPENROAD) -exit -no_init -no_splash -threads $(VIEWS_THREADS) tools/write_views.tcl
 
 VIEWS_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef \
-              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-              $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc)
+              $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef) \
+              $(foreach mode,$(VIEWS_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc $(VIEWS)/model_$(mode).sdc \
+                $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 
 .PHONY: views views-inputs views-all views-check views-check-case
 
@@ -499,28 +506,43 @@ $(VIEWS)/$(DESIGN)_%.spef: $(wildcard $(VIEWS_DATABASE)) tools/write_views.tcl |
 	VIEWS_STEP=extract VIEWS_CORNER=$* $(VIEWS_SESSION) > $(VIEWS)/extract_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS)/extract_$*.log; exit 1; }
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef constraints/$(DESIGN)_%.sdc constraints/$(DESIGN)_common.tcl
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef constraints/$(DESIGN)_%.sdc constraints/$(DESIGN)_common.tcl \
+                          tools/write_views.tcl
 	VIEWS_STEP=constraints VIEWS_MODE=$* $(VIEWS_SESSION) > $(VIEWS)/constraints_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS)/constraints_$*.log; exit 1; }
 
 # write_timing_model counts an input's driving cell into every arc, the clock
-# ports' too, so the models are written from the resolved functional SDC
-# without it.
-$(VIEWS)/model.sdc: $(VIEWS)/$(DESIGN)_func.sdc
-	{ echo "# $(DESIGN)_func.sdc without set_driving_cell, for write_timing_model"; \
+# ports' too, so each mode's model is written from its resolved SDC without
+# it.
+$(VIEWS)/model_%.sdc: $(VIEWS)/$(DESIGN)_%.sdc
+	{ echo "# $(DESIGN)_$*.sdc without set_driving_cell, for write_timing_model"; \
 	  sed '/^set_driving_cell/d' $<; } > $@
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/model.sdc
-	VIEWS_STEP=model VIEWS_CORNER=$* VIEWS_MODEL_SDC=$(VIEWS)/model.sdc $(VIEWS_SESSION) \
-	  > $(VIEWS)/model_$*.log 2>&1 || { tail -20 $(VIEWS)/model_$*.log; exit 1; }
+# One session for each mode and corner
+VIEWS_MODEL = VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $(VIEWS_SESSION) \
+              > $(VIEWS)/model_$(1)_$(2).log 2>&1 || { tail -20 $(VIEWS)/model_$(1)_$(2).log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_func_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/model_func.sdc tools/write_views.tcl
+	$(call VIEWS_MODEL,func,$*)
+
+$(VIEWS)/$(DESIGN)_shift_%.lib: $(VIEWS)/$(DESIGN)_%.spef $(VIEWS)/model_shift.sdc tools/write_views.tcl
+	$(call VIEWS_MODEL,shift,$*)
 
 # The check on a copy of the views. With VIEWS_BROKEN=1 one port of the
-# copy's LEF is renamed, and the check must fail.
-VIEWS_CASE   = $(CURDIR)/build/views-case
-VIEWS_BROKEN ?= 0
+# copy's LEF is renamed, with VIEWS_BROKEN_SUPPLY=1 the copy's slow
+# functional model has VDD as a plain input again, and with
+# VIEWS_BROKEN_HEADER=1 the copy's pin order file names its database by an
+# absolute path. Each must fail.
+VIEWS_CASE           = $(CURDIR)/build/views-case
+VIEWS_BROKEN        ?= 0
+VIEWS_BROKEN_SUPPLY ?= 0
+VIEWS_BROKEN_HEADER ?= 0
+VIEWS_DAMAGE = $(if $(filter 1,$(VIEWS_BROKEN)),--rename in_valid) \
+               $(if $(filter 1,$(VIEWS_BROKEN_SUPPLY)),--signal-supply VDD) \
+               $(if $(filter 1,$(VIEWS_BROKEN_HEADER)),--absolute-header)
 
 views-check-case:
-	python3 tools/check_views.py $(VIEWS) --copy $(VIEWS_CASE) $(if $(filter 1,$(VIEWS_BROKEN)),--rename in_valid)
+	python3 tools/check_views.py $(VIEWS) --copy $(VIEWS_CASE) $(strip $(VIEWS_DAMAGE))
 
 # ============================================================================
 # Continuous integration

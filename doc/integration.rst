@@ -136,28 +136,30 @@ Chain    Clock     Length                               Ports
 ========
 
 Each revision is handed over as the views below, written from its own final
-database by ``make views FLOW_VARIANT=base`` or ``make views FLOW_VARIANT=eco``
-into ``build/views/<variant>/``. ``make views-all`` writes both revisions. None
-is kept in the repository. Every parasitic file and timing model is written in
-an OpenROAD session that holds only its own corner's standard-cell and SRAM
-Liberty, because with several corners loaded the fast model takes the slow
-clock-to-output delays and would hide hold misses at the chip.
+database by ``make views FLOW_VARIANT=base`` (run 20's layout) or ``make views
+FLOW_VARIANT=eco`` (run 21's layout) into ``build/views/<variant>/``. ``make
+views-all`` writes both revisions. Every parasitic file and timing model is
+written in an OpenROAD session that holds only its own corner's standard-cell
+and SRAM Liberty, because with several corners loaded the fast model takes
+the slow clock-to-output delays and would hide hold misses at the chip.
 
-The following table lists the views of one revision.
+The following table lists the views of one revision. MODE is func or shift
+and CORNER is slow, typ or fast.
 
-==============  ===========================  ==================================================
-View            File                         Written by
-==============  ===========================  ==================================================
-Layout          bedstraw_pde.gds             the flow's final GDS, copied
-Abstract        bedstraw_pde.lef             write_abstract_lef -bloat_occupied_layers
-Netlist         bedstraw_pde.v               write_verilog, fill cells left out
-Timing models   bedstraw_pde_CORNER.lib      write_timing_model, functional mode
-Parasitics      bedstraw_pde_CORNER.spef     OpenRCX with the flow's rules, scaled per corner
-Constraints     bedstraw_pde_MODE.sdc        the project's SDC of each mode, resolved
-Pin orders      bedstraw_pde_pins.txt        the final database's pin shapes, by edge
-==============  ===========================  ==================================================
+==============  ================================  ==================================================
+View            File                              Written by
+==============  ================================  ==================================================
+Layout          bedstraw_pde.gds                  the flow's final GDS, copied
+Abstract        bedstraw_pde.lef                  write_abstract_lef -bloat_occupied_layers
+Netlist         bedstraw_pde.v                    write_verilog, fill cells left out
+Timing models   bedstraw_pde_MODE_CORNER.lib      write_timing_model, one mode and corner a session
+Parasitics      bedstraw_pde_CORNER.spef          OpenRCX with the flow's rules, scaled per corner
+Constraints     bedstraw_pde_MODE.sdc             the project's SDC of each mode, resolved
+Pin orders      bedstraw_pde_pins.txt             the final database's pin shapes, by edge
+==============  ================================  ==================================================
 
-The corners are given in the following table.
+The corners are given in the following table. The standard-cell supply of
+each corner is the VDD entry of its timing models' voltage map.
 
 ======  ==================  ==================  =========
 Corner  Standard cells      SRAM                C scale
@@ -167,33 +169,102 @@ typ     1.20 V, 25 C        1.20 V, 25 C        1.00
 fast    1.32 V, -40 C       1.32 V, -55 C       0.88
 ======  ==================  ==================  =========
 
+7.1 Abstract and pin orders
+---------------------------
+
 The abstract has its signal pins on Metal3 and Metal5 at the west and east
 edges and VDD and VSS as the TopMetal1 straps of section 3. Metal1 to Metal5
 are obstructed over the whole block. TopMetal1 is obstructed only between and
 beyond the straps, so that the chip's TopVia2 can land on every strap.
-TopMetal2 carries neither pins nor obstructions.
+TopMetal2 carries neither pins nor obstructions. The pin order file lists
+each edge's pins from south to north with layer and centre position.
 
-The timing models are written from the resolved functional SDC without
-set_driving_cell, because write_timing_model adds an input's driving cell to
-every arc, the clock ports' too. They cover the functional mode only, and
-their supply pins appear as plain input pins. Each mode's SDC is read on the
-final database with the slow corner's parasitics and written back by
-write_sdc, so it holds no variables, procedures or sourced files. Port delays
-refer to the register nearest the mean clock arrival at the slow corner
-(-reference_pin). The netlist leaves out fill cells and keeps the antenna
-diodes, because the parasitics connect their pins, and it has no supply
-connections.
+7.2 Timing models
+-----------------
+
+There are six timing models for each revision, one for each mode and corner.
+The library of each is named after revision, mode and corner (for example
+``bedstraw_pde_base_func_slow`` or ``bedstraw_pde_eco_shift_fast``). The
+functional models come from the resolved functional SDC, and the shift
+models from the resolved shift SDC, which holds ``test_mode`` and
+``scan_en`` at 1 and runs both clocks at 25 MHz. Both are written without
+set_driving_cell (``build/views/<variant>/model_MODE.sdc``), because
+write_timing_model adds an input's driving cell to every arc, the clock
+ports' too. The shift models differ from the functional ones at the reset
+pins. Test mode bypasses the reset synchronizers, so the reset pins' setup
+arcs change and rst_fmt_n gains one to clk_core. Every other arc of the
+shift models, the insertion delays of section 4 among them, agrees with the
+functional models within 0.3 ps on run 20's and run 21's databases.
+
+write_timing_model lists VDD and VSS as plain input pins.
+``tools/write_views.tcl`` writes them back as ``pg_pin`` groups
+(``voltage_name`` VDD or VSS, ``pg_type`` primary_power or primary_ground)
+and adds the library's ``voltage_map (VDD, <corner supply>)`` and
+``voltage_map (VSS, 0.0)``. Every other line is kept as written. Each model
+reads without a message in OpenROAD (read_liberty) and in Yosys
+(read_liberty -lib), which then lists neither supply as a port. Loading
+functional and shift models in one OpenSTA session gives STA-1111 warnings
+about arcs found in one mode only. A session should load one mode's models.
+
+7.3 Constraints, netlist and parasitics
+---------------------------------------
+
+Each mode's SDC is read on the final database with the slow corner's
+parasitics and written back by write_sdc, so it holds no variables,
+procedures or sourced files. Port delays refer to the register nearest the
+mean clock arrival at the slow corner (-reference_pin). The netlist leaves
+out fill cells and keeps the antenna diodes, because the parasitics connect
+their pins, and it has no supply connections.
 
 The flow's extraction rules are nominal. Capacitance alone is scaled by the
 factor of the corner table and resistance is left nominal, as in the SPEF
 files that the sign-off command writes (their C_UNIT, read in run 18's
 sign-off folder). These files are not the sign-off command's own extraction.
 
+7.4 Committed views
+-------------------
+
+The text views are committed in ``views/base/`` and ``views/eco/``: the
+abstract, the six timing models, the pin orders and the two SDCs. The
+layout, the netlist and the parasitics are not committed. They are built by
+``make views`` with the rest, which took 1 min 35 s to 1 min 46 s of wall
+time for each revision with ``make -j3 views`` and two threads a session, in
+two builds of each from an empty ``build/views/<variant>/`` on run 20's and
+run 21's databases.
+
+Every committed file begins with a comment that names ``make views``
+(``tools/write_views.tcl``), the database relative to the repository's root
+(``build/flow/results/ihp-sg13g2/bedstraw_pde/<variant>/6_final.odb``) and
+the revision (base or changed). No file holds an absolute path, a date or a
+host name, and the two builds of each revision wrote the same bytes. The
+SPEF files, which are not committed, hold the date in their header. A
+second extraction of the base revision's slow corner differed only in that
+line.
+The sign-off command's rebuilt check compares the committed files with those in
+``build/views/<variant>/`` (``signoff run signoff/bedstraw_pde.toml --only
+rebuilt``, and the same for the changed revision's configuration). ``make
+signoff`` runs ``make views`` for each revision before the sign-off command,
+so that it compares with views just built.
+
+7.5 Checks
+----------
+
 ``make views`` ends with ``tools/check_views.py``, which requires every port
-to appear with the same name and direction in the netlist, the abstract, each
-timing model and the pin orders, and checks the abstract's layers and that
-the SDCs are resolved. ``make views-check-case VIEWS_BROKEN=1`` renames
-in_valid in a copy of the abstract, and the check must fail.
+to appear with the same name and direction in the netlist, the abstract, the
+six timing models and the pin orders. It also requires each model to have
+VDD and VSS as pg_pin of the right type, neither as a signal pin, and the
+voltage map of its corner, and each of the ten committed text views to
+begin with the header and to hold no absolute path or date. It checks the abstract's layers
+and that the SDCs are resolved. The check must fail on a damaged copy of the
+views, which the following table lists.
+
+==================================================  ==================================================
+Case                                                Damage in the copy
+==================================================  ==================================================
+``make views-check-case VIEWS_BROKEN=1``            in_valid renamed in the abstract
+``make views-check-case VIEWS_BROKEN_SUPPLY=1``     VDD a plain input again in the slow func model
+``make views-check-case VIEWS_BROKEN_HEADER=1``     absolute database path in the pin orders
+==================================================  ==================================================
 
 8. Estimates and What Was Not Run
 =================================
@@ -203,8 +274,8 @@ corner uses the -55 C view in place of -40 C. Every figure that involves the
 SRAM's timing rests on that model.
 
 The base revision's views were last built from run 20's final database and
-the changed revision's from run 21's, and ``make views`` passed its 13 checks
+the changed revision's from run 21's, and ``make views`` passed its 18 checks
 on each. No view has been used at chip level: the
 models have not been compared with the block's flat timing at its ports,
 and the abstract has not been placed, gridded or routed in a chip
-floorplan. Scan shift has no timing model.
+floorplan.

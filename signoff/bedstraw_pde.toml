@@ -76,3 +76,23 @@ reason = "the formatter reset pin clears the clk_fmt reset synchronizer at once;
 scheme = "reset"
 from   = ["u_rst_fmt_sync.stage[1]"]
 reason = "the formatter side's reset enters the result path's clk_core reset synchronizer as data, so the write side enters reset only after the read side"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+[[rebuilt]]
+committed = "views/base/bedstraw_pde.lef"
+built     = "build/views/base/bedstraw_pde.lef"
+
+[[rebuilt]]
+committed = "views/base/bedstraw_pde_*.lib"
+built     = "build/views/base/bedstraw_pde_*.lib"
+
+[[rebuilt]]
+committed = "views/base/bedstraw_pde_pins.txt"
+built     = "build/views/base/bedstraw_pde_pins.txt"
+
+[[rebuilt]]
+committed = "views/base/bedstraw_pde_*.sdc"
+built     = "build/views/base/bedstraw_pde_*.sdc"

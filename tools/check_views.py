@@ -5,10 +5,16 @@
 """Check one revision's hand-off views against each other.
 
 Every port of the netlist must appear with the same name and direction in
-the LEF abstract, in each corner's Liberty model and in the pin order file.
-A missing view, an unreadable line or a port found in one view only fails.
+the LEF abstract, in each mode's and corner's Liberty model and in the pin
+order file. Each model must have VDD and VSS as supply pins of its corner's
+voltage map, never as signal pins. Each text view that is committed must
+begin with the make views header and hold no absolute path or date. A
+missing view, an unreadable line or a port found in one view only fails.
 With --copy, the views that the check reads are copied first and the copy
-is checked; --rename PORT then renames one port in the copy's LEF.
+is checked; --rename PORT then renames one port in the copy's LEF,
+--signal-supply PIN turns a supply pin of the copy's slow functional model
+back into a plain input, and --absolute-header puts an absolute path into
+the copy's pin order file.
 """
 
 import argparse
@@ -26,7 +32,12 @@ OBSTRUCTION_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+PG_TYPES = {"VDD": "primary_power", "VSS": "primary_ground"}
 PIN_EDGES = {"west", "east"}
+HEADER = re.compile(r"Written by make views \(tools/write_views\.tcl\) from (build/flow/results/\S+/6_final\.odb), (\w+) revision$")
+COMMENTS = {".lef": ("# ", ""), ".txt": ("# ", ""), ".sdc": ("# ", ""), ".lib": ("/* ", " */")}
+STRAY = re.compile(r"(?<![\w.\]])/(?:work|var|tmp|home|opt|usr|root|mnt)/|\b(?:19|20)\d\d-\d\d-\d\d\b|\b\d\d:\d\d:\d\d\b"
+                   r"|\b(?:Jan|Feb|Mar|Apr|May|Jun|Jul|Aug|Sep|Oct|Nov|Dec) +\d{1,2}\b")
 POSITION_TOLERANCE = 0.005
 
 
@@ -125,11 +136,13 @@ def lef_macro(path):
 
 
 def liberty_cell(path):
-    """Pins of the design's cell with bus members, its clock pins, and the library's nominal corner."""
+    """Pins and supply pins of the design's cell, its clock pins, and the library's nominal corner and voltage map."""
     text = re.sub(r"/\*.*?\*/", "", read(path), flags=re.S)
     token = re.compile(r'\s*(?:(\w+)\s*\(([^)]*)\)\s*\{|(\w+)\s*:\s*([^;\n{}]*?)\s*(?:;|\n)|(\w+)\s*\(([^)]*)\)\s*;|(\}))')
     stack = []
     pins = {}
+    supplies = {}
+    voltages = {}
     clocks = set()
     nominal = {}
     cells = []
@@ -144,7 +157,7 @@ def liberty_cell(path):
             line = text.count("\n", 0, position) + 1
             raise ViewError("%s:%d: unparsed text '%s'" % (path.name, line, text[position:position + 40].strip()))
         position = match.end()
-        group, argument, attribute, value, _, _, close = match.groups()
+        group, argument, attribute, value, complex_name, complex_value, close = match.groups()
         if group:
             name = argument.strip().strip('"')
             stack.append([group, name, {}])
@@ -155,6 +168,13 @@ def liberty_cell(path):
                 stack[-1][2][attribute] = value.strip().strip('"')
             if len(stack) == 1 and attribute in ("nom_voltage", "nom_temperature"):
                 nominal[attribute] = float(value)
+        elif complex_name == "voltage_map" and len(stack) == 1:
+            words = [word.strip().strip('"') for word in complex_value.split(",")]
+            if len(words) != 2:
+                raise ViewError("%s: unparsed voltage_map (%s)" % (path.name, complex_value))
+            if words[0] in voltages:
+                raise ViewError("%s: voltage_map of %s given twice" % (path.name, words[0]))
+            voltages[words[0]] = float(words[1])
         elif close:
             if not stack:
                 raise ViewError("%s: unbalanced braces" % path.name)
@@ -167,11 +187,13 @@ def liberty_cell(path):
                 if direction is None and stack[-1][0] == "bus":
                     direction = stack[-1][2].get("direction")
                 pins[name] = direction
+            elif group == "pg_pin" and inside_cell:
+                supplies[name] = attributes
     if stack:
         raise ViewError("%s: unbalanced braces" % path.name)
     if cells != [DESIGN]:
         raise ViewError("%s: cells %s, expected %s alone" % (path.name, cells, DESIGN))
-    return pins, clocks, nominal
+    return {"pins": pins, "supplies": supplies, "voltages": voltages, "clocks": clocks, "nominal": nominal}
 
 
 def pin_orders(path):
@@ -266,6 +288,54 @@ def check_lef(macro, ports):
     return faults
 
 
+def check_liberty(label, cell, ports, corner):
+    signals = {name: direction for name, direction in cell["pins"].items() if name not in SUPPLIES}
+    faults = compare(label, ports, signals)
+    if cell["clocks"] != set(CLOCKS):
+        faults.append("%s: clock pins %s, expected %s" % (label, sorted(cell["clocks"]), CLOCKS))
+    voltage, temperature = CORNERS[corner]
+    nominal = cell["nominal"]
+    if nominal.get("nom_voltage") != voltage or nominal.get("nom_temperature") != temperature:
+        faults.append("%s: nominal %s, expected %.2f V and %.0f C" % (label, nominal, voltage, temperature))
+
+    # Supply pins and voltage map
+    expected = {"VDD": voltage, "VSS": 0.0}
+    if cell["voltages"] != expected:
+        faults.append("%s: voltage map %s, expected %s" % (label, cell["voltages"], expected))
+    for name in SUPPLIES:
+        if name in cell["pins"]:
+            faults.append("%s: supply %s is a signal pin (%s)" % (label, name, cell["pins"][name]))
+        supply = cell["supplies"].get(name)
+        if supply is None:
+            faults.append("%s has no pg_pin %s" % (label, name))
+            continue
+        if supply.get("pg_type") != PG_TYPES[name]:
+            faults.append("%s: pg_pin %s has pg_type %s, expected %s" % (label, name, supply.get("pg_type"), PG_TYPES[name]))
+        if supply.get("voltage_name") != name:
+            faults.append("%s: pg_pin %s has voltage_name %s" % (label, name, supply.get("voltage_name")))
+    extra = sorted(set(cell["supplies"]) - set(SUPPLIES))
+    if extra:
+        faults.append("%s: pg_pin %s, expected %s only" % (label, ", ".join(extra), " and ".join(SUPPLIES)))
+    return faults
+
+
+def check_header(path):
+    """The source named in the first line, and any absolute path or date in the file."""
+    text = read(path)
+    first = text.split("\n", 1)[0]
+    opening, closing = COMMENTS[path.suffix]
+    match = None
+    if first.startswith(opening) and first.endswith(closing):
+        match = HEADER.match(first[len(opening):len(first) - len(closing)])
+    faults = [] if match else ["%s: first line is not the make views header" % path.name]
+    for number, line in enumerate(text.splitlines(), 1):
+        stray = STRAY.search(line)
+        if stray:
+            faults.append("%s:%d: '%s'" % (path.name, number, stray.group(0)))
+            break
+    return faults, match.groups() if match else None
+
+
 def check_pin_orders(rows, ports, macro):
     faults = []
     found = {}
@@ -327,17 +397,18 @@ def view_paths(folder):
         "lef": folder / (DESIGN + ".lef"),
         "pins": folder / (DESIGN + "_pins.txt"),
         "gds": folder / (DESIGN + ".gds"),
-        "model_sdc": folder / "model.sdc",
     }
     for corner in CORNERS:
-        paths["lib_" + corner] = folder / ("%s_%s.lib" % (DESIGN, corner))
         paths["spef_" + corner] = folder / ("%s_%s.spef" % (DESIGN, corner))
     for mode in MODES:
         paths["sdc_" + mode] = folder / ("%s_%s.sdc" % (DESIGN, mode))
+        paths["model_sdc_" + mode] = folder / ("model_%s.sdc" % mode)
+        for corner in CORNERS:
+            paths["lib_%s_%s" % (mode, corner)] = folder / ("%s_%s_%s.lib" % (DESIGN, mode, corner))
     return paths
 
 
-def make_copy(source, target, rename):
+def make_copy(source, target, rename, signal_supply, absolute_header):
     """Copy the text views, which the check reads whole, and link the large ones."""
     if target.exists():
         shutil.rmtree(target)
@@ -359,6 +430,25 @@ def make_copy(source, target, rename):
             raise ViewError("%s: no pin %s to rename" % (lef, rename))
         lef.write_text(renamed)
         print("copy   %s with %s renamed to %s_renamed in its LEF" % (target, rename, rename))
+    if absolute_header:
+        pins = target / (DESIGN + "_pins.txt")
+        text = read(pins)
+        moved = text.replace(" from build/", " from %s/build/" % pathlib.Path.cwd(), 1)
+        if moved == text:
+            raise ViewError("%s: no database path in its first line" % pins)
+        pins.write_text(moved)
+        print("copy   %s with an absolute database path in %s" % (target, pins.name))
+    if signal_supply:
+        liberty = target / ("%s_%s_%s.lib" % (DESIGN, MODES[0], "slow"))
+        text = read(liberty)
+        damaged = re.sub(r'^(\s*)pg_pin\("%s"\)\s*\{[^{}]*\}' % re.escape(signal_supply),
+                         lambda match: '%spin("%s") {\n%s  direction : input;\n%s  capacitance : 0.0000;\n%s}'
+                         % ((match.group(1), signal_supply) + (match.group(1),) * 3),
+                         text, flags=re.M)
+        if damaged == text:
+            raise ViewError("%s: no pg_pin %s to turn into a signal pin" % (liberty, signal_supply))
+        liberty.write_text(damaged)
+        print("copy   %s with %s a plain input in %s" % (target, signal_supply, liberty.name))
 
 
 def main():
@@ -366,9 +456,13 @@ def main():
     parser.add_argument("views", type=pathlib.Path)
     parser.add_argument("--copy", type=pathlib.Path, help="check a copy of the views in this folder")
     parser.add_argument("--rename", metavar="PORT", help="rename PORT in the copy's LEF")
+    parser.add_argument("--signal-supply", metavar="PIN", choices=sorted(SUPPLIES),
+                        help="turn supply pin PIN of the copy's slow functional model into a plain input")
+    parser.add_argument("--absolute-header", action="store_true",
+                        help="name the database by its absolute path in the copy's pin order file")
     arguments = parser.parse_args()
-    if arguments.rename and not arguments.copy:
-        parser.error("--rename needs --copy")
+    if (arguments.rename or arguments.signal_supply or arguments.absolute_header) and not arguments.copy:
+        parser.error("--rename, --signal-supply and --absolute-header need --copy")
 
     results = []
 
@@ -382,17 +476,17 @@ def main():
         results.append(not faults)
         if faults:
             shown = faults[:6] + (["%d more" % (len(faults) - 6)] if len(faults) > 6 else [])
-            print("FAIL  %-14s %s" % (name, "; ".join(shown)))
+            print("FAIL  %-18s %s" % (name, "; ".join(shown)))
         else:
-            print("PASS  %-14s %s" % (name, detail))
+            print("PASS  %-18s %s" % (name, detail))
 
     folder = arguments.views
     try:
         if arguments.copy:
-            make_copy(folder, arguments.copy, arguments.rename)
+            make_copy(folder, arguments.copy, arguments.rename, arguments.signal_supply, arguments.absolute_header)
             folder = arguments.copy
     except (ViewError, OSError) as error:
-        print("FAIL  %-14s %s" % ("copy", error))
+        print("FAIL  %-18s %s" % ("copy", error))
         print("0 passed, 1 failed")
         return 1
     paths = view_paths(folder)
@@ -416,19 +510,15 @@ def main():
             ", ".join(sorted(macro["obstructions"], key=lambda layer: (len(layer), layer))))
         return check_lef(macro, ports), detail
 
-    def liberty(corner):
+    def liberty(mode, corner):
         def check():
             if not ports:
                 return ["no netlist ports to compare"], ""
-            pins, clocks, nominal = liberty_cell(paths["lib_" + corner])
-            signals = {name: direction for name, direction in pins.items() if name not in SUPPLIES}
-            faults = compare("Liberty " + corner, ports, signals)
-            if clocks != set(CLOCKS):
-                faults.append("Liberty %s: clock pins %s, expected %s" % (corner, sorted(clocks), CLOCKS))
+            cell = liberty_cell(paths["lib_%s_%s" % (mode, corner)])
+            faults = check_liberty("Liberty %s %s" % (mode, corner), cell, ports, corner)
+            signals = [name for name in cell["pins"] if name not in SUPPLIES]
             voltage, temperature = CORNERS[corner]
-            if nominal.get("nom_voltage") != voltage or nominal.get("nom_temperature") != temperature:
-                faults.append("Liberty %s: nominal %s, expected %.2f V and %.0f C" % (corner, nominal, voltage, temperature))
-            return faults, "%d pins, %.2f V, %.0f C" % (len(signals), voltage, temperature)
+            return faults, "%d pins, %.2f V, %.0f C, pg_pin VDD and VSS" % (len(signals), voltage, temperature)
         return check
 
     def pins():
@@ -461,14 +551,33 @@ def main():
             return ["%s does not begin with a GDSII header record" % path.name], ""
         return [], "%.1f MB" % (path.stat().st_size / 1e6)
 
+    def headers():
+        keys = ["lef", "pins"] + ["sdc_" + mode for mode in MODES] + \
+               ["lib_%s_%s" % (mode, corner) for mode in MODES for corner in CORNERS]
+        faults = []
+        sources = set()
+        for key in keys:
+            found, source = check_header(paths[key])
+            faults += found
+            if source:
+                sources.add(source)
+        if len(sources) > 1:
+            faults.append("the views name %d sources: %s" % (len(sources), sorted(sources)))
+        if faults or not sources:
+            return faults or ["no header read"], ""
+        database, revision = sources.pop()
+        return [], "%d text views from %s, %s revision, no absolute path or date" % (len(keys), database, revision)
+
     run("netlist", netlist)
     run("lef", lef)
-    for corner in CORNERS:
-        run("liberty " + corner, liberty(corner))
+    for mode in MODES:
+        for corner in CORNERS:
+            run("liberty %s %s" % (mode, corner), liberty(mode, corner))
     run("pin orders", pins)
+    run("headers", headers)
     for mode in MODES:
         run("sdc " + mode, sdc("sdc_" + mode, False))
-    run("sdc model", sdc("model_sdc", True))
+        run("sdc model " + mode, sdc("model_sdc_" + mode, True))
     for corner in CORNERS:
         run("spef " + corner, parasitics(corner))
     run("gds", layout)

@@ -13,6 +13,28 @@ if {![file exists $database]} {
 }
 file mkdir $views
 
+# Every text view names its source by the path from the repository's root,
+# so that a rebuild in another checkout writes the same bytes.
+if {[file pathtype $::env(VIEWS_SOURCE)] ne "relative"} {
+  puts "ERROR write_views: database $::env(VIEWS_SOURCE) lies outside the repository"
+  exit 1
+}
+set header "Written by make views (tools/write_views.tcl) from $::env(VIEWS_SOURCE),\
+  $::env(VIEWS_REVISION) revision"
+
+proc read_lines {path} {
+  set input [open $path]
+  set lines [split [string trimright [read $input] "\n"] "\n"]
+  close $input
+  return $lines
+}
+
+proc write_lines {path lines} {
+  set output [open $path w]
+  puts $output [join $lines "\n"]
+  close $output
+}
+
 # ----------------------------------------------------------------------------
 # Corners
 # ----------------------------------------------------------------------------
@@ -32,6 +54,10 @@ set libraries(fast) [list $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40
 set cap_factor(slow) 1.12
 set cap_factor(typ)  1.00
 set cap_factor(fast) 0.88
+
+set supply(slow) 1.08
+set supply(typ)  1.20
+set supply(fast) 1.32
 
 proc read_corner {corner} {
   if {![info exists ::libraries($corner)]} {
@@ -80,10 +106,9 @@ switch $step {
       exit 1
     }
 
-    set input [open $lef.full]
-    set lines [split [read $input] "\n"]
-    close $input
+    set lines [read_lines $lef.full]
     set output [open $lef w]
+    puts $output "# $header"
     set in_obs  0
     set in_top  0
     set outline {}
@@ -191,9 +216,9 @@ switch $step {
     }
 
     set output [open $views/${design}_pins.txt w]
+    puts $output "# $header"
     puts $output "# Pin orders of $design, south to north and west to east on each edge."
     puts $output "# Position is the pin centre along its edge, in um from the block origin."
-    puts $output "# Written by tools/write_views.tcl from [file tail $database]."
     puts $output [format "%-5s  %5s  %-14s  %-9s  %-9s  %9s" edge order name direction layer position]
     foreach edge {west east south north} {
       set order 0
@@ -230,21 +255,63 @@ switch $step {
     read_spef $views/${design}_slow.spef
     set ::clock_tree_built 1
     read_sdc constraints/${design}_$mode.sdc
-    write_sdc -no_timestamp $views/${design}_$mode.sdc
+    set sdc $views/${design}_$mode.sdc
+    write_sdc -no_timestamp $sdc
+    write_lines $sdc [linsert [read_lines $sdc] 0 "# $header"]
   }
 
   model {
     # ------------------------------------------------------------------------
-    # Timing model of one corner
+    # Timing model of one mode and corner
     # ------------------------------------------------------------------------
 
+    set mode   $::env(VIEWS_MODE)
     set corner $::env(VIEWS_CORNER)
     read_corner $corner
     read_spef $views/${design}_$corner.spef
-    read_sdc $::env(VIEWS_MODEL_SDC)
+    read_sdc $views/model_$mode.sdc
     report_worst_slack -max -digits 3
     report_worst_slack -min -digits 3
-    write_timing_model -library_name $::env(VIEWS_LIBRARY)_$corner $views/${design}_$corner.lib
+    set lib $views/${design}_${mode}_$corner.lib
+    write_timing_model -library_name $::env(VIEWS_LIBRARY)_${mode}_$corner $lib.raw
+
+    # write_timing_model lists VDD and VSS as plain inputs. They are written
+    # back as supply pins of the corner's voltage, and every other line is
+    # kept.
+    set lines [list "/* $header */"]
+    set mapped  0
+    set supplies {}
+    set skip    0
+    foreach line [read_lines $lib.raw] {
+      if {$skip} {
+        if {[regexp {^\s*\}\s*$} $line]} {
+          set skip 0
+        } elseif {![regexp {^\s*(direction|capacitance)\s*:} $line]} {
+          puts "ERROR write_views: supply pin $name has '[string trim $line]'"
+          exit 1
+        }
+        continue
+      }
+      if {[regexp {^(\s*)pin\("(VDD|VSS)"\)\s*\{\s*$} $line -> indent name]} {
+        set type [expr {$name eq "VDD" ? "primary_power" : "primary_ground"}]
+        lappend lines "${indent}pg_pin(\"$name\") \{" "${indent}  voltage_name : $name;" \
+          "${indent}  pg_type : $type;" "${indent}\}"
+        lappend supplies $name
+        set skip 1
+        continue
+      }
+      lappend lines $line
+      if {[regexp {^\s*nom_voltage\s*:} $line]} {
+        lappend lines "  voltage_map (VDD, $supply($corner));" "  voltage_map (VSS, 0.0);"
+        incr mapped
+      }
+    }
+    if {$mapped != 1 || [lsort $supplies] ne {VDD VSS}} {
+      puts "ERROR write_views: $lib.raw has $mapped nom_voltage and supply pins '$supplies'"
+      exit 1
+    }
+    write_lines $lib $lines
+    file delete $lib.raw
   }
 
   default {
