@@ -502,6 +502,7 @@ VIEWS_FILES = $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef \
 
 views: views-inputs $(VIEWS_FILES)
 	python3 tools/check_views.py $(VIEWS)
+	$(MODEL_CHECK) $(VIEWS)
 
 # The inputs are named through wildcard below, so that no rule here competes
 # with the flow's or the change's own rules for them.
@@ -541,11 +542,11 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_slow.spef constraints/$(DESIGN)_%.s
 	  || { tail -20 $(VIEWS)/constraints_$*.log; exit 1; }
 
 # write_timing_model counts an input's driving cell into every arc, the clock
-# ports' too, so each mode's model is written from its resolved SDC without
-# it.
+# ports' too, and keeps the output load in the clock-to-output delay that it
+# then tables against the chip's load again, so both are left out.
 $(VIEWS)/model_%.sdc: $(VIEWS)/$(DESIGN)_%.sdc
-	{ echo "# $(DESIGN)_$*.sdc without set_driving_cell, for write_timing_model"; \
-	  sed '/^set_driving_cell/d' $<; } > $@
+	{ echo "# $(DESIGN)_$*.sdc without set_driving_cell and set_load, for write_timing_model"; \
+	  sed -e '/^set_driving_cell/d' -e '/^set_load/d' $<; } > $@
 
 # One session for each mode and corner
 VIEWS_MODEL = VIEWS_STEP=model VIEWS_MODE=$(1) VIEWS_CORNER=$(2) $(VIEWS_SESSION) \
@@ -572,6 +573,40 @@ VIEWS_DAMAGE = $(if $(filter 1,$(VIEWS_BROKEN)),--rename in_valid) \
 
 views-check-case:
 	python3 tools/check_views.py $(VIEWS) --copy $(VIEWS_CASE) $(strip $(VIEWS_DAMAGE))
+
+# ----------------------------------------------------------------------------
+# Timing models against the flat block
+# ----------------------------------------------------------------------------
+
+# Reads the views of $(FLOW_VARIANT) as 'make views' left them and rebuilds
+# none. Two sessions run at a time with two threads each.
+MODEL_CHECK_JOBS    ?= 2
+MODEL_CHECK_THREADS ?= 2
+
+MODEL_CHECK = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+              python3 tools/compare_model.py --database $(VIEWS_DATABASE) --openroad $(OPENROAD) \
+              --jobs $(MODEL_CHECK_JOBS) --threads $(MODEL_CHECK_THREADS)
+
+.PHONY: views-compare views-compare-case
+
+views-compare: views-inputs
+	$(MODEL_CHECK) $(VIEWS)
+
+# The check on a copy of the slow functional model with the setup arc of
+# in_valid moved by 10 ps, beyond the tolerance. The check must fail on that
+# arc.
+MODEL_CASE     = $(CURDIR)/build/views-compare-case
+MODEL_CASE_ARC = in_valid:setup_rising:0.010
+
+views-compare-case: views-inputs
+	rm -rf $(MODEL_CASE)
+	mkdir -p $(MODEL_CASE)
+	$(MODEL_CHECK) $(VIEWS) --corners slow --modes func --copy $(MODEL_CASE) --shift $(MODEL_CASE_ARC) \
+	  > $(MODEL_CASE)/compare.log 2>&1; status=$$?; cat $(MODEL_CASE)/compare.log; \
+	if [ $$status -eq 0 ]; then echo "views-compare-case: the moved arc passed"; exit 1; fi; \
+	grep -q "FAIL slack in_valid setup clk_core" $(MODEL_CASE)/compare.log \
+	  || { echo "views-compare-case: the check failed, but not on the moved arc"; exit 1; }
+	@echo "views-compare-case: the moved arc fails the check, as it must"
 
 # ============================================================================
 # Power breakdown
