@@ -188,9 +188,10 @@ The library of each is named after revision, mode and corner (for example
 functional models come from the resolved functional SDC, and the shift
 models from the resolved shift SDC, which holds ``test_mode`` and
 ``scan_en`` at 1 and runs both clocks at 25 MHz. Both are written without
-set_driving_cell (``build/views/<variant>/model_MODE.sdc``), because
+set_driving_cell and set_load (``build/views/<variant>/model_MODE.sdc``).
 write_timing_model adds an input's driving cell to every arc, the clock
-ports' too. The shift models differ from the functional ones at the reset
+ports' too, and it keeps the port load in the clock-to-output delay that it
+then tables against the chip's load a second time (section 7.6). The shift models differ from the functional ones at the reset
 pins. Test mode bypasses the reset synchronizers, so the reset pins' setup
 arcs change and rst_fmt_n gains one to clk_core. Every other arc of the
 shift models, the insertion delays of section 4 among them, agrees with the
@@ -227,10 +228,11 @@ sign-off folder). These files are not the sign-off command's own extraction.
 The text views are committed in ``views/base/`` and ``views/eco/``: the
 abstract, the six timing models, the pin orders and the two SDCs. The
 layout, the netlist and the parasitics are not committed. They are built by
-``make views`` with the rest, which took 1 min 35 s to 1 min 46 s of wall
-time for each revision with ``make -j3 views`` and two threads a session, in
-two builds of each from an empty ``build/views/<variant>/`` on run 20's and
-run 21's databases.
+``make views`` with the rest. From an empty ``build/views/<variant>/`` on
+run 20's and run 21's databases it took 1 min 35 s to 1 min 46 s of wall
+time for each revision with ``make -j3 views`` and two threads a session,
+and 3 min 0 s and 3 min 2 s once the model check of section 7.6 was added
+(both revisions side by side).
 
 Every committed file begins with a comment that names ``make views``
 (``tools/write_views.tcl``), the database relative to the repository's root
@@ -266,6 +268,36 @@ Case                                                Damage in the copy
 ``make views-check-case VIEWS_BROKEN_HEADER=1``     absolute database path in the pin orders
 ==================================================  ==================================================
 
+7.6 Models against the flat block
+---------------------------------
+
+``make views`` ends by timing each mode and corner twice on the same
+database, parasitics and constraints, once flat and once as the model in a
+wrapper (``tools/compare_model.py``). Every input's setup and hold slack,
+every output's earliest and latest arrival and each clock's insertion must
+agree within 0.5 ps, or within 1 % on an arrival. scan_out[7] is allowed
+30 ps, because its 4 mm route from the east end, which the model leaves out,
+makes the model 24 to 26 ps early. ``make views-compare-case`` moves one
+arc of a copy by 10 ps, and the check must fail. The largest differences on
+run 20's and run 21's databases are given in the following table, model
+minus block (``runs/views_model_check.rst``).
+
+======  ========================  ==========================  ==========================
+Corner  Largest, both modes       Next, base                  Next, changed
+======  ========================  ==========================  ==========================
+slow    -23.6 ps, scan_out[7]     -2.76 ps, in_ready          -2.96 ps, in_ready
+typ     -25.5 ps, scan_out[7]     -2.89 ps, in_ready          -2.88 ps, in_ready
+fast    -26.3 ps, scan_out[7]     -2.65 ps, in_ready          -2.64 ps, in_ready
+======  ========================  ==========================  ==========================
+
+Slacks and insertion delays agree to 0.01 ps. The comparison leaves the
+SDC's derates out on both sides, because the models hold nominal delays.
+The block's 5 % OCV is not in the models, so the chip must derate the
+block's checks and insertion itself. A reset port's check is referred to the
+clock pin with the insertion taken off, so a chip-level bound on rst_core_n
+or rst_fmt_n must not ignore clock latency (the block's own does). The
+checks are scalars taken with an ideal input transition.
+
 8. Estimates and What Was Not Run
 =================================
 
@@ -275,7 +307,7 @@ SRAM's timing rests on that model.
 
 The base revision's views were last built from run 20's final database and
 the changed revision's from run 21's, and ``make views`` passed its 18 checks
-on each. No view has been used at chip level: the
-models have not been compared with the block's flat timing at its ports,
-and the abstract has not been placed, gridded or routed in a chip
-floorplan.
+on each, and the models matched the flat block (section 7.6). No view has
+been used at chip level: the abstract has not been placed, gridded or
+routed in a chip floorplan, and no chip netlist has been timed with the
+models.
