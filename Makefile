@@ -229,13 +229,14 @@ scan-shift-case:
 model-test:
 	python3 -m pytest -q tests/model
 
-# The committed vectors must equal the generator's output
+# The committed vectors must equal the generator's output. The changed
+# revision's cases and the power breakdown's report sets come from elsewhere.
 VECTOR_BUILD = $(CURDIR)/build/vectors
 
 vectors-check:
 	rm -rf $(VECTOR_BUILD)
 	python3 -m model.gen_vectors --quiet --out $(VECTOR_BUILD)
-	diff -r -x eco tests/cases $(VECTOR_BUILD)
+	diff -r -x eco -x "power_breakdown*" tests/cases $(VECTOR_BUILD)
 
 # Every polynomial segment's error bound, proved by Gappa
 gappa:
