@@ -510,7 +510,8 @@ not run on a netlist of the changed layout.
 
 The changed revision has no coverage exclusion, because the negative-divisor
 part of ``branch_shift`` reaches the arm that the base excludes (section 6).
-The release run of run 21 used the cases and the exclusion from before that
-part. Since then the lock, design, bench and coverage groups and ``make
-eco-vectors-check`` have passed with the new cases, but no full sign-off run
-of the changed revision has been made with them.
+The release 1.0 run of run 21 used the cases and the exclusion from before
+that part. The release 1.1 run of the changed revision (commit 14e8b95,
+``runs/22_release_1_1.rst``) ran with the new cases and without the
+exclusion, and its bench, gate-level simulation, coverage and mutant groups
+passed.
