@@ -31,8 +31,8 @@ the changed one. The changed revision is the base's routed database (run 20)
 with the change's cells added by the ECO script in eco/ (run 21): 311 cells
 added, 9 removed, none resized or moved. Its pins, macros, supply grid and
 clock tree are those of the base, and its three new flops hang on the spare
-leaf clkbuf_late_change. Both revisions passed their release runs (run 21,
-commit 5c2c394); the README gives the verdict lines.
+leaf clkbuf_late_change. Both revisions passed their release runs (run 22,
+commit 14e8b95, release 1.1); the README gives the verdict lines.
 
 2. Pins
 =======
@@ -305,9 +305,11 @@ The SRAM's timing and power come from its own Liberty views, and its fast
 corner uses the -55 C view in place of -40 C. Every figure that involves the
 SRAM's timing rests on that model.
 
-The base revision's views were last built from run 20's final database and
-the changed revision's from run 21's, and ``make views`` passed its 18 checks
-on each, and the models matched the flat block (section 7.6). No view has
+The base revision's views were built from run 20's final database and the
+changed revision's from run 21's. ``make views`` passed its 18 checks on
+each and the models matched the flat block (section 7.6). The clean
+``make signoff`` of run 22 rebuilt both layouts and wrote the same ten text
+views byte for byte. No view has
 been used at chip level: the abstract has not been placed, gridded or
 routed in a chip floorplan, and no chip netlist has been timed with the
 models.

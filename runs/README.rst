@@ -74,12 +74,20 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 20   19_capacitance_scale.rst            sign-off      +0.291     0          +0.058 (worst)   0         0    1.217 mm2     \-
 21   21_late_change.rst (base)           release       +0.291     0          +0.058 (worst)   0         0    1.217 mm2     58,162 logic
 21   21_late_change.rst (changed)        release       +0.232     0          +0.057 (worst)   0         0    1.220 mm2     58,467 logic
+22   22_release_1_1.rst (base)           release       +0.291     0          +0.058 (worst)   0         0    1.217 mm2     58,162 logic
+22   22_release_1_1.rst (changed)        release       +0.232     0          +0.057 (worst)   0         0    1.220 mm2     58,467 logic
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and
 with scan flops, ties and repair buffers after placement. The nine macros
 add 838,625 um2. Placed utilization rose from 52.5 % (run 03) to 53.6 %
 (runs 07 and 08), against the specification's 52 %.
+
+Run 22 is release 1.1 on the layouts of runs 20 and 21, and ``make
+signoff`` from an empty build folder, which rebuilt both layouts byte for
+byte. Two records describe no layout run: ``views_model_check.rst`` holds
+the timing models against the flat block, and ``power_breakdown.rst`` splits
+run 20's workload power by group, unit and register.
 
 3. Wall time
 ============
