@@ -72,3 +72,9 @@ max = 4000
 figure = "die_area_um2"
 min = 3680000
 max = 3790000
+
+# Workload power at 142 MHz and the typical corner, with the workload of the
+# locked testbench: at most 85 mW, for both revisions.
+[[goal]]
+figure = "power_mw"
+max = 85
