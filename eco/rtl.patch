@@ -1,28 +1,28 @@
 diff --git a/rtl/bedstraw_pde.sv b/rtl/bedstraw_pde.sv
-index a8c0cb0..a28c23e 100644
+index 49f5ba9..c517579 100644
 --- a/rtl/bedstraw_pde.sv
 +++ b/rtl/bedstraw_pde.sv
-@@ -403,6 +403,7 @@ module bedstraw_pde #(
-   ) u_solver (
+@@ -405,6 +405,7 @@ module bedstraw_pde #(
      .clk       (clk_core),
      .rst_n     (rst_path_sync_n),
+     .scan_en   (scan_en),
 +    .rst_cfg_n (rst_core_sync_n),
      .in_valid  (rotated_valid),
      .t11       (rotated_t11),
      .t22r      (rotated_t22),
 diff --git a/rtl/bpde_solver.sv b/rtl/bpde_solver.sv
-index ef1d794..ebf1693 100644
+index e767d42..d227eca 100644
 --- a/rtl/bpde_solver.sv
 +++ b/rtl/bpde_solver.sv
-@@ -11,6 +11,7 @@ module bpde_solver #(
- ) (
+@@ -12,6 +12,7 @@ module bpde_solver #(
    input  logic               clk,
    input  logic               rst_n,
+   input  logic               scan_en,
 +  input  logic               rst_cfg_n,
    input  logic               in_valid,
    input  logic signed [15:0] t11,
    input  logic signed [17:0] t22r,
-@@ -21,10 +22,9 @@ module bpde_solver #(
+@@ -22,10 +23,9 @@ module bpde_solver #(
    input  logic        [7:0]  thr_low,
    input  logic        [7:0]  thr_high,
    input  logic        [7:0]  out_scale,
@@ -34,7 +34,7 @@ index ef1d794..ebf1693 100644
    input  logic        [15:0] cfg_data,
    /* verilator lint_on UNUSEDSIGNAL */
    output logic               out_valid,
-@@ -183,28 +183,47 @@ module bpde_solver #(
+@@ -184,28 +184,47 @@ module bpde_solver #(
  
    // Loaded every cycle, because stage 2 reads them in the next cycle
    logic signed [19:0] c0_1;

@@ -376,6 +376,7 @@ module bedstraw_pde #(
   ) u_deorient (
     .clk       (clk_core),
     .rst_n     (rst_path_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (broadcast_valid),
     .t11       (broadcast[0]),
     .t22       (broadcast[1]),
@@ -403,6 +404,7 @@ module bedstraw_pde #(
   ) u_solver (
     .clk       (clk_core),
     .rst_n     (rst_path_sync_n),
+    .scan_en   (scan_en),
     .in_valid  (rotated_valid),
     .t11       (rotated_t11),
     .t22r      (rotated_t22),

@@ -13,6 +13,7 @@ module bpde_deorient
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [15:0] t11,
   input  logic signed [15:0] t22,

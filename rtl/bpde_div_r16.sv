@@ -5,6 +5,7 @@
 module bpde_div_r16 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               start,
   input  logic        [39:0] dividend,
   input  logic signed [19:0] divisor,

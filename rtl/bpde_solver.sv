@@ -11,6 +11,7 @@ module bpde_solver #(
 ) (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic signed [15:0] t11,
   input  logic signed [17:0] t22r,
@@ -556,6 +557,7 @@ module bpde_solver #(
   bpde_div_r16 u_div (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (scan_en),
     .start    (stage[START_STAGE]),
     .dividend ({4'h0, n_6}),
     .divisor  (divisor_6),
