@@ -130,7 +130,8 @@ VERILATOR_SIM = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-
 SIM_BUILD = $(CURDIR)/build/sim
 TEST     ?= workload
 
-.PHONY: sim latency unit model-test vectors-check gappa coeffs-check signoff-function
+.PHONY: sim latency unit model-test vectors-check gappa coeffs-check diagonal-sign diagonal-sign-case \
+        signoff-function
 
 # One run of the top-level testbench, for debugging: make sim TEST=config
 sim:
@@ -245,6 +246,24 @@ gappa:
 # The coefficient package and model tables equal the generator's output
 coeffs-check:
 	python3 tools/poly/gen_coeffs.py --check
+
+# C x + S |y| >= 0 in the deorientation unit for every q and input in range,
+# so that t22r >= t33r
+diagonal-sign:
+	python3 tools/poly/diagonal_sign.py
+
+# The same check with a cosine coefficient of the upper half octant negated,
+# which makes S negative there. The check must fail.
+DIAGONAL_SIGN_CASE = $(CURDIR)/build/diagonal-sign-case
+
+diagonal-sign-case:
+	mkdir -p $(DIAGONAL_SIGN_CASE)
+	python3 tools/poly/diagonal_sign.py --negate cos 12 a0 > $(DIAGONAL_SIGN_CASE)/check.log 2>&1; \
+	  status=$$?; cat $(DIAGONAL_SIGN_CASE)/check.log; \
+	if [ $$status -eq 0 ]; then echo "diagonal-sign-case: the negated coefficient passed"; exit 1; fi; \
+	grep -q "^diagonal_sign: FAIL, C x + S |y| < 0" $(DIAGONAL_SIGN_CASE)/check.log \
+	  || { echo "diagonal-sign-case: the check failed, but not on the sign"; exit 1; }
+	@echo "diagonal-sign-case: the negated coefficient fails the check, as it must"
 
 # ============================================================================
 # Sign-off groups that need only the sources
@@ -644,7 +663,7 @@ power-breakdown-case:
 # ============================================================================
 
 CI_STEPS = signoff-function eco-signoff-ci eco-vectors-check eco-model-test model-test vectors-check \
-           coeffs-check gappa unit latency flow-ci
+           coeffs-check gappa diagonal-sign diagonal-sign-case unit latency flow-ci
 
 .PHONY: ci
 

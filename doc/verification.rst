@@ -293,10 +293,13 @@ search for such a window in ``model/sweeps.py`` finds none, as the header of
 the bright case records, and the divider's unit bench drives negative
 divisors directly.
 
-The sign of ``C x + S |y|`` was checked once over every pair of x and ``|y|`` in
-range, with a vectorized copy of the model's formula that agreed with
-``model/deorient.py`` at 3,000 random points. That check is not kept in the
-repository.
+``make diagonal-sign`` checks the sign of ``C x + S |y|`` in CI. It runs
+every q from 0 to 2^20 - 1 in each octant through the model's own steps,
+which covers every C and S of the unit, and over all of ``|x| <= 25575`` and
+``|y| <= 51150``. Where S is -1 (q below 4), d is bounded from the interval of
+``|y| / |x|`` that gives q. The check reads the model, not the RTL, whose
+equality with it rests on the unit bench. ``make diagonal-sign-case`` runs the
+check with a cosine coefficient negated and passes only when the check fails.
 
 6. Changed revision
 ===================

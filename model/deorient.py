@@ -38,6 +38,60 @@ def _check_input(name, value):
         raise ValueError("%s = %d is not a 16-bit two's complement value" % (name, value))
 
 
+# ============================================================================
+# Steps of the angle and rotation
+# ============================================================================
+
+HALF_ANGLE_FIELDS = ("atn_index", "atn_t", "atn_y1", "alpha", "g", "sc_index",
+                     "sc_t", "sin_y1", "cos_y1", "sin_g", "cos_g")
+
+
+def reciprocal(major_norm):
+    """Segment, local argument, first Horner step and 1 / major_norm."""
+    fraction = major_norm & ((1 << NORM_FRAC) - 1)
+    rec_index = fraction >> k.REC_T_BITS
+    rec_t = fraction & ((1 << k.REC_T_BITS) - 1)
+    entry = k.RECIP_TABLE[rec_index]
+    rec_y1 = ((entry[0] * rec_t) >> (k.REC_T_BITS - k.REC_GUARD)) + (entry[1] << k.REC_GUARD)
+    rec_step = (rec_y1 * rec_t) >> k.REC_T_BITS
+    return rec_index, rec_t, rec_y1, rec_step + (entry[2] << k.REC_GUARD)
+
+
+def quotient(minor_norm, recip):
+    """The product minor_norm * recip and q, saturated below 1."""
+    q_full = minor_norm * recip
+    return q_full, min(q_full >> Q_SHIFT, (1 << k.Q_FRAC) - 1)
+
+
+def half_angle(q, swap):
+    """Arctangent of q, the half angle g and its sine and cosine, in the
+    order of HALF_ANGLE_FIELDS."""
+    # gen_coeffs.py checks that alpha lies within [0, 1/8] turn for every q,
+    # so no clamp follows
+    atn_index = q >> k.ATN_T_BITS
+    atn_t = q & ((1 << k.ATN_T_BITS) - 1)
+    atn_y1, alpha = _horner(k.ATAN_TABLE[atn_index], atn_t, k.ATN_T_BITS, k.ATN_GUARD)
+
+    g_full = QUARTER_TURN_HALVED - alpha if swap else alpha
+    g = g_full >> G_SHIFT
+    sc_index = g >> k.SC_T_BITS
+    sc_t = g & ((1 << k.SC_T_BITS) - 1)
+    sin_y1, sin_g = _horner(k.SIN_TABLE[sc_index], sc_t, k.SC_T_BITS, k.SC_GUARD)
+    cos_y1, cos_g = _horner(k.COS_TABLE[sc_index], sc_t, k.SC_T_BITS, k.SC_GUARD)
+    return (atn_index, atn_t, atn_y1, alpha, g, sc_index, sc_t, sin_y1, cos_y1,
+            sin_g, cos_g)
+
+
+def rotation(sin_g, cos_g, negative_x):
+    """c, s and the diagonal coefficients C and S. x < 0 exchanges sine and
+    cosine."""
+    c = sin_g if negative_x else cos_g
+    s = cos_g if negative_x else sin_g
+    cos_phi = ((c + s) * (c - s)) >> C_SHIFT
+    sin_phi = (c * s) >> S_SHIFT
+    return c, s, cos_phi, sin_phi
+
+
 def deorient_trace(t11, t22, t33, t12_re, t12_im, t13_re, t13_im, t23_re, t23_im):
     """Bit-exact evaluation with every named intermediate value."""
     for name, value in zip(("t11", "t22", "t33", "t12_re", "t12_im", "t13_re",
@@ -63,46 +117,24 @@ def deorient_trace(t11, t22, t33, t12_re, t12_im, t13_re, t13_im, t23_re, t23_im
                  minor_norm=minor_norm)
 
     # Reciprocal of the major operand, then q = minor / major
-    fraction = major_norm & ((1 << NORM_FRAC) - 1)
-    rec_index = fraction >> k.REC_T_BITS
-    rec_t = fraction & ((1 << k.REC_T_BITS) - 1)
-    entry = k.RECIP_TABLE[rec_index]
-    rec_y1 = ((entry[0] * rec_t) >> (k.REC_T_BITS - k.REC_GUARD)) + (entry[1] << k.REC_GUARD)
-    rec_step = (rec_y1 * rec_t) >> k.REC_T_BITS
-    q_full = minor_norm * rec_step + ((minor_norm * entry[2]) << k.REC_GUARD)
-    q = min(q_full >> Q_SHIFT, (1 << k.Q_FRAC) - 1)
+    rec_index, rec_t, rec_y1, recip = reciprocal(major_norm)
+    q_full, q = quotient(minor_norm, recip)
     trace.update(rec_index=rec_index, rec_t=rec_t, rec_y1=rec_y1,
-                 recip=rec_step + (entry[2] << k.REC_GUARD), q_full=q_full, q=q)
+                 recip=recip, q_full=q_full, q=q)
 
-    # Arctangent in turns. gen_coeffs.py checks that alpha lies within
-    # [0, 1/8] turn for every q, so no clamp follows.
-    atn_index = q >> k.ATN_T_BITS
-    atn_t = q & ((1 << k.ATN_T_BITS) - 1)
-    atn_y1, alpha = _horner(k.ATAN_TABLE[atn_index], atn_t, k.ATN_T_BITS, k.ATN_GUARD)
-    trace.update(atn_index=atn_index, atn_t=atn_t, atn_y1=atn_y1, alpha=alpha)
-
-    # Half angle g in [0, 1/8] turn; x < 0 exchanges sine and cosine
-    g_full = QUARTER_TURN_HALVED - alpha if swap else alpha
-    g = g_full >> G_SHIFT
-    sc_index = g >> k.SC_T_BITS
-    sc_t = g & ((1 << k.SC_T_BITS) - 1)
-    sin_y1, sin_g = _horner(k.SIN_TABLE[sc_index], sc_t, k.SC_T_BITS, k.SC_GUARD)
-    cos_y1, cos_g = _horner(k.COS_TABLE[sc_index], sc_t, k.SC_T_BITS, k.SC_GUARD)
-    negative_x = x < 0
-    negative_y = t23_re < 0
-    c = sin_g if negative_x else cos_g
-    s = cos_g if negative_x else sin_g
-    trace.update(g=g, sc_index=sc_index, sc_t=sc_t, sin_y1=sin_y1, cos_y1=cos_y1,
-                 sin_g=sin_g, cos_g=cos_g, c=c, s=s)
+    # Arctangent, half angle, sine and cosine
+    angle = half_angle(q, swap)
+    trace.update(zip(HALF_ANGLE_FIELDS, angle))
 
     # Diagonal: C = c^2 - s^2, S = 2 c |s|, d = C x + S |y|
-    cos_phi = ((c + s) * (c - s)) >> C_SHIFT
-    sin_phi = (c * s) >> S_SHIFT
+    negative_x = x < 0
+    negative_y = t23_re < 0
+    c, s, cos_phi, sin_phi = rotation(trace["sin_g"], trace["cos_g"], negative_x)
     product = cos_phi * x + sin_phi * abs_y
     base = (trace_sum << k.CS_FRAC) + (1 << k.CS_FRAC)
     t22r = (base + product) >> (k.CS_FRAC + 1)
     t33r = (base - 1 - product) >> (k.CS_FRAC + 1)
-    trace.update(cos_phi=cos_phi, sin_phi=sin_phi, d=product)
+    trace.update(c=c, s=s, cos_phi=cos_phi, sin_phi=sin_phi, d=product)
 
     # Off-diagonal: T12 c + T13 s, with the sign of s from t23_re
     if negative_y:
