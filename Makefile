@@ -630,14 +630,17 @@ power-breakdown:
 	  > $(POWER_REPORTS).log 2>&1 || { tail -20 $(POWER_REPORTS).log; exit 1; }
 	python3 tools/power_breakdown.py $(POWER_REPORTS) $(POWER_REPORTS)/breakdown.txt
 
-# The tables from a small set of reports. With POWER_BROKEN=1 the set has
-# 20 % of its pins without workload activity, and tools/power_breakdown.py must fail.
-POWER_BROKEN ?= 0
+# The tables from a small set of reports. tools/power_breakdown.py must fail
+# with POWER_BROKEN=1, where 20 % of the set's pins lack workload activity,
+# and with POWER_BROKEN=2, where a clock buffer fits no clock level.
+POWER_BROKEN   ?= 0
+POWER_CASE_1    = _unannotated
+POWER_CASE_2    = _clock_cell
 
 power-breakdown-case:
 	mkdir -p $(POWER_REPORTS)
 	python3 tools/power_breakdown.py \
-	  tests/cases/power_breakdown$(if $(filter 1,$(POWER_BROKEN)),_unannotated) $(POWER_REPORTS)/case.txt
+	  tests/cases/power_breakdown$(POWER_CASE_$(POWER_BROKEN)) $(POWER_REPORTS)/case.txt
 
 # ============================================================================
 # Continuous integration

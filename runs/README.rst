@@ -87,7 +87,7 @@ Run 22 is release 1.1 on the layouts of runs 20 and 21, and ``make
 signoff`` from an empty build folder, which rebuilt both layouts byte for
 byte. Two records describe no layout run: ``views_model_check.rst`` holds
 the timing models against the flat block, and ``power_breakdown.rst`` splits
-run 20's workload power by group, unit and register.
+run 20's workload power by group, unit, register and clock network level.
 
 3. Wall time
 ============

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# power_breakdown.py: power tables by group, unit and register
+# power_breakdown.py: power by group, unit, register and clock level
 # ============================================================================
 
 import argparse
@@ -285,8 +285,243 @@ def register_summary(rows):
     return table(["Unit", "Load decided by", "Flops", "Load % (mean)", "Power mW"], lines, "llrrr")
 
 
+# ----------------------------------------------------------------------------
+# Clock network by level
+# ----------------------------------------------------------------------------
+
+CLOCK_PORTS = ("clk_core", "clk_fmt")
+TRUNK, TAPS, GATES, TREE, DELAYS, OTHER = ("Trunk and spines", "Taps and splits", "Clock gates",
+                                           "Tree builder", "Balance and delay", "Other clock cells")
+LEVELS = [TRUNK, TAPS, GATES, TREE, DELAYS, OTHER]
+
+# Names as the flow's clock scripts and the tree builder make them: pattern,
+# the structural kind the cell must have, level and row
+CLOCK_NAMES = [
+    (r"clkbuf_trunk_clk_(core|fmt)_\d+", "buffer", TRUNK, "trunk buffers"),
+    (r"clkbuf_spine_clk_(core|fmt)_\d+", "buffer", TRUNK, "spine buffers"),
+    (r"clkbuf_pad_clk_(core|fmt)_\d+_\d+", "buffer", TRUNK, "pad buffers"),
+    (r"clkbuf_gated_spine_\d+_\d+", "buffer", TRUNK, "gated spine buffers"),
+    (r"clkbuf_tap_clk_(core|fmt)_\d+_free", "buffer", TAPS, "free taps"),
+    (r"clkbuf_tap_clk_(core|fmt)_\d+_gated", "buffer", TAPS, "gated taps"),
+    (r"clkbuf_split_\d+_\d+", "buffer", TAPS, "split buffers"),
+    (r"clkbuf_late_change", "buffer", OTHER, "late change leaf"),
+    (r"clkport_\d+", "buffer", OTHER, "port register leaves"),
+    (r"clkbuf_slew_\d+", "buffer", OTHER, "clock pin slew buffers"),
+    (r"(.+/)?clkdly_\d+", "buffer", DELAYS, None),
+    (r"clkload\d+", "load", TREE, "dummy loads"),
+    (r"clkbuf_(regs_\d+_.*|(leaf_\d+|\d+(_\d+)*(__f)?)_.+)", "buffer", TREE, None),
+]
+KINDS = [(TRUNK, "trunk buffers"), (TRUNK, "spine buffers"), (TRUNK, "pad buffers"),
+         (TRUNK, "gated spine buffers"), (TAPS, "free taps"), (TAPS, "gated taps"),
+         (TAPS, "split buffers"), (GATES, "clock gates"), (TREE, "branch buffers"),
+         (TREE, "leaf buffers"), (TREE, "dummy loads"), (DELAYS, "tree balance"),
+         (DELAYS, "SRAM clock leads"), (DELAYS, "port register delays"),
+         (OTHER, "late change leaf"), (OTHER, "port register leaves"),
+         (OTHER, "clock pin slew buffers")]
+
+# The cell that a row may hang below, delay buffers skipped
+ALLOWED_ABOVE = {
+    "trunk buffers": {"port", "trunk buffers"},
+    "spine buffers": {"trunk buffers", "spine buffers"},
+    "pad buffers": {"trunk buffers", "spine buffers", "pad buffers"},
+    "free taps": {"trunk buffers", "spine buffers", "pad buffers"},
+    "gated taps": {"trunk buffers", "spine buffers", "pad buffers"},
+    "gated spine buffers": {"clock gates", "gated spine buffers"},
+    "split buffers": {"gated spine buffers"},
+}
+
+HOLD_BUFFER = re.compile(r"(.+/)?hold\d+")
+
+
+def is_delay(name):
+    return re.fullmatch(r"(.+/)?clkdly_\d+", name) is not None
+
+
+def clock_children(cells):
+    children = defaultdict(list)
+    for name, cell in cells.items():
+        if cell["parent"] not in CLOCK_PORTS:
+            if cell["parent"] not in cells:
+                raise ReportError(f"clock_cells.tsv: {name} hangs below {cell['parent']}, no clock cell")
+            children[cell["parent"]].append(name)
+    for name, cell in cells.items():
+        if cell["loads"] != len(children[name]):
+            raise ReportError(f"clock_cells.tsv: {name} drives {cell['loads']} clock cells, "
+                              f"{len(children[name])} hang below it")
+        above, steps = cell["parent"], 0
+        while above not in CLOCK_PORTS:
+            above, steps = cells[above]["parent"], steps + 1
+            if steps > len(cells):
+                raise ReportError(f"clock_cells.tsv: {name} lies on a loop and reaches no clock port")
+    return children
+
+
+# A chain of delay buffers ends at the pin that it delays: a tap, split or
+# gate for the tree balance, an SRAM clock pin or a port register's clock pin
+def delay_kind(name, cells, children):
+    while is_delay(name) and cells[name]["loads"] == 1 and cells[name]["flops"] + cells[name]["srams"] == 0:
+        name = children[name][0]
+    cell = cells[name]
+    if is_delay(name) and cell["loads"] == 0 and cell["srams"] == 1 and cell["flops"] == 0:
+        return "SRAM clock leads"
+    if is_delay(name) and cell["loads"] == 0 and cell["srams"] == 0 and cell["flops"] == 1:
+        return "port register delays"
+    if not is_delay(name) and (cell["kind"] == "gate" or cell["row"] in ("free taps", "gated taps", "split buffers")):
+        return "tree balance"
+    raise ReportError(f"clock_cells.tsv: delay chain ends at {name}, no tap, split, gate, SRAM or register")
+
+
+def classify_clock(cells):
+    children = clock_children(cells)
+    for name, cell in cells.items():
+        cell["row"] = None
+        if cell["kind"] == "gate":
+            cell["level"], cell["row"] = GATES, "clock gates"
+            continue
+        for pattern, kind, level, row in CLOCK_NAMES:
+            if re.fullmatch(pattern, name):
+                if cell["kind"] != kind:
+                    raise ReportError(f"clock_cells.tsv: {name} ({cell['cell']}) is of kind {cell['kind']}, "
+                                      f"its name gives {kind}")
+                cell["level"], cell["row"] = level, row
+                break
+        else:
+            raise ReportError(f"clock_cells.tsv: clock cell {name} ({cell['cell']}, {cell['kind']}) "
+                              f"fits no level")
+
+    for name, cell in cells.items():
+        if cell["level"] == TREE and cell["row"] is None:
+            sinks = cell["flops"] + cell["srams"] + sum(cells[child]["kind"] == "gate" for child in children[name])
+            cell["row"] = "leaf buffers" if sinks > 0 else "branch buffers"
+        elif cell["level"] == DELAYS:
+            cell["row"] = delay_kind(name, cells, children)
+
+    for name, cell in cells.items():
+        if cell["row"] not in ALLOWED_ABOVE:
+            continue
+        above = cell["parent"]
+        while above in cells and is_delay(above):
+            above = cells[above]["parent"]
+        above_row = "port" if above in CLOCK_PORTS else cells[above]["row"]
+        if above_row not in ALLOWED_ABOVE[cell["row"]]:
+            raise ReportError(f"clock_cells.tsv: {cell['row'][:-1]} {name} hangs below {above} ({above_row})")
+    return children
+
+
+def cell_types(names):
+    sizes = defaultdict(set)
+    for name in names:
+        family, _, size = name.replace("sg13g2_", "").rpartition("_")
+        sizes[family].add(size)
+    return ", ".join(f"{family}_{'/'.join(sorted(found, key=lambda s: (len(s), s)))}"
+                     for family, found in sorted(sizes.items()))
+
+
+def power_sum(rows):
+    return [sum(row[key] for row in rows) for key in ("internal_w", "switching_w", "leakage_w", "total_w")]
+
+
+def hold_buffers(instances):
+    found = []
+    for row in instances:
+        if HOLD_BUFFER.fullmatch(row["instance"]):
+            if not re.match(r"sg13g2_(buf|dlygate)", row["cell"]):
+                raise ReportError(f"hold buffer {row['instance']} is a {row['cell']}")
+            found.append(row)
+    return found
+
+
+def clock_level_tables(instances, cells):
+    by_name = {row["instance"]: row for row in instances}
+    clocked = {row["instance"] for row in instances if row["group"] == "clock"}
+    for name in cells:
+        if name not in by_name:
+            raise ReportError(f"clock_cells.tsv: {name} has no power in instances.tsv")
+    stray = sorted(clocked - set(cells)) + sorted(set(cells) - clocked)
+    if stray:
+        raise ReportError(f"{len(stray)} cells differ between the clock group and the clock network "
+                          f"traced from the ports, such as {', '.join(stray[:3])}")
+    total = sum(by_name[name]["total_w"] for name in cells)
+
+    levels = []
+    for level in LEVELS:
+        rows = [by_name[name] for name, cell in cells.items() if cell["level"] == level]
+        internal, switching, leakage, power = power_sum(rows)
+        levels.append([level, len(rows), mw(internal), mw(switching), f"{leakage * 1e6:.1f}", mw(power),
+                       pct(power / total)])
+    internal, switching, leakage, power = power_sum([by_name[name] for name in cells])
+    levels.append(["Clock network", len(cells), mw(internal), mw(switching), f"{leakage * 1e6:.1f}",
+                   mw(power), "100.0"])
+    holds = hold_buffers(instances)
+    internal, switching, leakage, power = power_sum(holds)
+    levels.append(["Hold buffers (not clock)", len(holds), mw(internal), mw(switching),
+                   f"{leakage * 1e6:.1f}", mw(power), "-"])
+    level_text = table(["Level", "Cells", "Internal mW", "Switching mW", "Leakage uW", "Total mW",
+                        "Share %"], levels, "lrrrrrr")
+
+    kinds = []
+    for level, row_name in KINDS:
+        names = [name for name, cell in cells.items() if cell["row"] == row_name]
+        power = sum(by_name[name]["total_w"] for name in names)
+        kinds.append([level, row_name, len(names), cell_types(cells[name]["cell"] for name in names) or "-",
+                      mw(power), f"{power * 1e6 / len(names):.1f}" if names else "-", pct(power / total)])
+    kind_text = table(["Level", "Kind", "Cells", "Cell types", "Total mW", "Per cell uW", "Share %"],
+                      kinds, "llrlrrr")
+    return level_text, kind_text
+
+
+# Each gate's subtree ends at its sinks or at a gate below it
+def gate_table(instances, registers, cells, children, clock_toggles):
+    power = {row["instance"]: row["total_w"] for row in instances}
+    flops_of = defaultdict(list)
+    for row in registers:
+        if row["gates"] != "-":
+            flops_of[row["gates"].split(",")[0]].append(row["instance"])
+
+    rows = []
+    totals = [0, 0, 0.0, 0.0, 0.0]
+    for gate in sorted(name for name, cell in cells.items() if cell["kind"] == "gate"):
+        root = gate
+        while root not in CLOCK_PORTS:
+            root = cells[root]["parent"]
+        below = []
+        pending = list(children[gate])
+        while pending:
+            name = pending.pop()
+            if cells[name]["kind"] != "gate":
+                below.append(name)
+                pending.extend(children[name])
+        flops = cells[gate]["flops"] + sum(cells[name]["flops"] for name in below)
+        if cells[gate]["srams"] + sum(cells[name]["srams"] for name in below):
+            raise ReportError(f"clock gate {gate} drives an SRAM, which its subtree does not count")
+        if flops != len(flops_of[gate]):
+            raise ReportError(f"clock gate {gate}: {flops} flops below it in clock_cells.tsv, "
+                              f"{len(flops_of[gate])} in registers.tsv")
+        gate_power = power[gate]
+        buffer_power = sum(power[name] for name in below)
+        flop_power = sum(power[name] for name in flops_of[gate])
+        unit = unit_of(gate)
+        name = re.sub(r"/u_cell$", "", gate)
+        if "/" in name and unit != "transport":
+            name = name.split("/", 1)[1]
+        rows.append([unit, name, root.replace("clk_", ""), flops,
+                     pct(cells[gate]["output_toggles"] / clock_toggles[root]), len(below),
+                     f"{gate_power * 1e3:.3f}", f"{buffer_power * 1e3:.3f}", f"{flop_power * 1e3:.3f}",
+                     f"{(gate_power + buffer_power + flop_power) * 1e3:.3f}"])
+        for index, value in enumerate([flops, len(below), gate_power, buffer_power, flop_power]):
+            totals[index] += value
+    if not rows:
+        raise ReportError("clock_cells.tsv: no clock gate")
+    rows.sort(key=lambda row: (row[0], [int(part) if part.isdigit() else part
+                                        for part in re.split(r"(\d+)", row[1])]))
+    rows.append(["Total", f"{len(rows)} gate{'s' if len(rows) > 1 else ''}", "", totals[0], "-", totals[1], f"{totals[2] * 1e3:.3f}",
+                 f"{totals[3] * 1e3:.3f}", f"{totals[4] * 1e3:.3f}", f"{sum(totals[2:]) * 1e3:.3f}"])
+    return table(["Unit", "Gate", "Clock", "Flops", "Load %", "Buffers", "Gate mW", "Buffers mW",
+                  "Flops mW", "Subtree mW"], rows, "lllrrrrrrr")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Power tables by group, unit and register")
+    parser = argparse.ArgumentParser(description="Power tables by group, unit, register and clock level")
     parser.add_argument("reports", type=Path)
     parser.add_argument("output", type=Path)
     args = parser.parse_args()
@@ -323,7 +558,20 @@ def main():
         srams = sum(row["group"] == "sram" for row in instances)
         if len(registers) + srams != int(number(summary["registers"], "summary.txt")):
             raise ReportError(f"{len(registers)} flops and {srams} SRAMs traced of {summary['registers']} registers")
+        cells = {}
+        for row in read_tsv(args.reports / "clock_cells.tsv",
+                            ["instance", "cell", "kind", "parent", "flops", "srams", "loads", "output_toggles"]):
+            where = f"clock_cells.tsv {row['instance']}"
+            if row["kind"] not in ("buffer", "inverter", "gate", "load"):
+                raise ReportError(f"{where}: unknown kind {row['kind']}")
+            for key in ("flops", "srams", "loads"):
+                row[key] = int(number(row[key], where))
+            if row["kind"] != "load":
+                row["output_toggles"] = number(row["output_toggles"], where)
+            cells[row["instance"]] = row
         families = register_rows(instances, registers)
+        children = classify_clock(cells)
+        level_text, kind_text = clock_level_tables(instances, cells)
         text = [f"pins {summary['pins']}, without workload activity {summary['unannotated']}",
                 f"registers (all_registers -edge_triggered, SRAMs included) {summary['registers']}",
                 f"flops traced {len(registers)}",
@@ -334,7 +582,13 @@ def main():
                 "",
                 register_summary(families),
                 "",
-                register_table(families)]
+                register_table(families),
+                "",
+                level_text,
+                "",
+                kind_text,
+                "",
+                gate_table(instances, registers, cells, children, summary["clock"])]
     except (OSError, ReportError) as error:
         print(f"ERROR power_breakdown: {error}", file=sys.stderr)
         return 1

@@ -1,5 +1,5 @@
 # ============================================================================
-# power_breakdown.tcl: workload power by instance, clock gates by register
+# power_breakdown.tcl: workload power by instance, clock network and register
 # ============================================================================
 
 set database $::env(POWER_DATABASE)
@@ -324,6 +324,85 @@ dict for {name record} $flops {
   puts $handle [join [list $name [[$inst getMaster] getName] $root \
     [expr {[llength $gates] ? [join $gates ,] : "-"}] $clock_toggles $gate_toggles \
     {*}$enable $enable_duty [density [pin_of $name Q]] [density [pin_of $name D]]] \t]
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Clock network from the ports
+# ----------------------------------------------------------------------------
+
+# Every input pin on a clock net is a register or SRAM clock pin, a clock
+# gate's clock pin or a buffer or inverter input. Anything else stops the
+# run, since its power could not be given a level. Antenna diodes that
+# routing put on clock nets are passed over, as their load is counted in the
+# driver's switching power.
+proc clock_loads {net} {
+  set flops 0
+  set srams 0
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    set cell   [$master getName]
+    set port   [[$iterm getMTerm] getName]
+    if {[string match sg13g2_antenna* $cell]} {
+      continue
+    } elseif {[$master isBlock] && $port eq "A_CLK"} {
+      incr srams
+    } elseif {$port eq "CLK" && [$inst findITerm GATE] ne "NULL"} {
+      lappend cells [list $inst gate]
+    } elseif {$port eq "CLK" && [$master isSequential]} {
+      incr flops
+    } elseif {$port eq "A" && [is_buffer $cell]} {
+      lappend cells [list $inst buffer]
+    } elseif {$port eq "A" && [string match sg13g2_inv_* $cell]} {
+      lappend cells [list $inst inverter]
+    } else {
+      puts "ERROR power_breakdown: clock net [$net getName] reaches [db_name $inst]/$port ($cell)"
+      exit 1
+    }
+  }
+  return [list $flops $srams $cells]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+set block [ord::get_db_block]
+set handle [open $reports/clock_cells.tsv w]
+puts $handle [join {instance cell kind parent flops srams loads output_toggles} \t]
+foreach port {clk_core clk_fmt} {
+  set pending {}
+  foreach entry [lindex [clock_loads [[$block findBTerm $port] getNet]] 2] {
+    lappend pending [list {*}$entry $port]
+  }
+
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending entry]
+    lassign $entry inst kind parent
+    set name [db_name $inst]
+    set output [output_of $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} {
+      puts $handle [join [list $name [[$inst getMaster] getName] load $parent 0 0 0 -] \t]
+      continue
+    }
+    lassign [clock_loads [$output getNet]] flops srams cells
+    foreach child $cells {
+      lappend pending [list {*}$child $name]
+    }
+    set toggles [density [pin_of $name [[$output getMTerm] getName]]]
+    puts $handle [join [list $name [[$inst getMaster] getName] $kind $parent $flops $srams \
+      [llength $cells] $toggles] \t]
+  }
 }
 close $handle
 
