@@ -38,6 +38,11 @@ module bpde_deorient
   // serves one pixel within a window of four cycles. A multiplier reduces its
   // partial products and addend to a registered sum and carry word, and the
   // carry-propagate add, shift and operand selection follow in the next cycle.
+  //
+  // Every register but the valid bits and the two feedback selects is clock
+  // gated. A multiplier's operand and result registers load only in
+  // the cycles whose product is read later, so they hold stale values in the
+  // other cycles of a pixel's window, where nothing reads them.
 
   localparam int LAST_STAGE = 23;
 
@@ -253,36 +258,90 @@ module bpde_deorient
 
   rotate_t pass_5;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      in_t11 <= t11;
-      in_t23_im <= t23_im;
-      in_t12_re <= t12_re;
-      in_t12_im <= t12_im;
-      in_t13_re <= t13_re;
-      in_t13_im <= t13_im;
-    end
-    if (stage[3]) begin
-      pass_1 <= pass_in;
-    end
-    if (stage[7]) begin
-      pass_2 <= pass_1;
-    end
-    if (stage[11]) begin
-      pass_3 <= pass_2;
-    end
-    if (stage[15]) begin
-      pass_4 <= pass_3;
-    end
-    if (stage[19]) begin
-      pass_5.t11 <= pass_4.t11;
-      pass_5.t23_im <= pass_4.t23_im;
-      pass_5.t12_im <= pass_4.t12_im;
-      pass_5.t13_im <= pass_4.t13_im;
-      pass_5.x <= pass_4.x;
-      pass_5.abs_y <= pass_4.abs_y;
-      pass_5.base <= pass_4.base;
-    end
+  logic clk_input;
+
+  bpde_clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gclk        (clk_input)
+  );
+
+  always_ff @(posedge clk_input) begin
+    in_t11 <= t11;
+    in_t23_im <= t23_im;
+    in_t12_re <= t12_re;
+    in_t12_im <= t12_im;
+    in_t13_re <= t13_re;
+    in_t13_im <= t13_im;
+  end
+
+  // Stage 3 also clocks the linear term's sum and carry words
+  logic clk_stage_3;
+  logic clk_stage_7;
+  logic clk_stage_11;
+  logic clk_stage_15;
+  logic clk_stage_19;
+
+  bpde_clock_gate u_gate_stage_3 (
+    .clk         (clk),
+    .enable      (stage[3]),
+    .test_enable (scan_en),
+    .gclk        (clk_stage_3)
+  );
+
+  bpde_clock_gate u_gate_stage_7 (
+    .clk         (clk),
+    .enable      (stage[7]),
+    .test_enable (scan_en),
+    .gclk        (clk_stage_7)
+  );
+
+  bpde_clock_gate u_gate_stage_11 (
+    .clk         (clk),
+    .enable      (stage[11]),
+    .test_enable (scan_en),
+    .gclk        (clk_stage_11)
+  );
+
+  bpde_clock_gate u_gate_stage_15 (
+    .clk         (clk),
+    .enable      (stage[15]),
+    .test_enable (scan_en),
+    .gclk        (clk_stage_15)
+  );
+
+  bpde_clock_gate u_gate_stage_19 (
+    .clk         (clk),
+    .enable      (stage[19]),
+    .test_enable (scan_en),
+    .gclk        (clk_stage_19)
+  );
+
+  always_ff @(posedge clk_stage_3) begin
+    pass_1 <= pass_in;
+  end
+
+  always_ff @(posedge clk_stage_7) begin
+    pass_2 <= pass_1;
+  end
+
+  always_ff @(posedge clk_stage_11) begin
+    pass_3 <= pass_2;
+  end
+
+  always_ff @(posedge clk_stage_15) begin
+    pass_4 <= pass_3;
+  end
+
+  always_ff @(posedge clk_stage_19) begin
+    pass_5.t11 <= pass_4.t11;
+    pass_5.t23_im <= pass_4.t23_im;
+    pass_5.t12_im <= pass_4.t12_im;
+    pass_5.t13_im <= pass_4.t13_im;
+    pass_5.x <= pass_4.x;
+    pass_5.abs_y <= pass_4.abs_y;
+    pass_5.base <= pass_4.base;
   end
 
   // ==========================================================================
@@ -295,12 +354,10 @@ module bpde_deorient
   logic signed [15:0] in_t33;
   logic signed [15:0] in_t23_re;
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      in_t22 <= t22;
-      in_t33 <= t33;
-      in_t23_re <= t23_re;
-    end
+  always_ff @(posedge clk_input) begin
+    in_t22 <= t22;
+    in_t33 <= t33;
+    in_t23_re <= t23_re;
   end
 
   // ==========================================================================
@@ -412,16 +469,23 @@ module bpde_deorient
   logic signed [16:0] x_q;
   logic signed [16:0] base_q;
 
+  logic clk_stage_1;
+
+  bpde_clock_gate u_gate_stage_1 (
+    .clk         (clk),
+    .enable      (stage[1]),
+    .test_enable (scan_en),
+    .gclk        (clk_stage_1)
+  );
+
   // base is t22 + t33 + 1, so that the diagonal sum starts from base << 20
-  always_ff @(posedge clk) begin
-    if (stage[1]) begin
-      abs_x_q <= abs_x;
-      abs_y_q <= abs_y;
-      swap_q <= swap;
-      shift_q <= shift;
-      x_q <= x;
-      base_q <= in_t22 + in_t33 + 17'sd1;
-    end
+  always_ff @(posedge clk_stage_1) begin
+    abs_x_q <= abs_x;
+    abs_y_q <= abs_y;
+    swap_q <= swap;
+    shift_q <= shift;
+    x_q <= x;
+    base_q <= in_t22 + in_t33 + 17'sd1;
   end
 
   // t13 takes the sign of t23_re on its way into the first bank
@@ -463,15 +527,22 @@ module bpde_deorient
   logic [REC_T_BITS-1:0]               rec_t_q;
   logic signed [REC_A0_WIDTH-1:0]      rec_a0_q;
 
-  always_ff @(posedge clk) begin
-    if (stage[2]) begin
-      linear_a <= recip_a2(rec_index);
-      linear_b <= rec_t;
-      linear_addend <= recip_a1(rec_index);
-      minor_norm_q <= minor_norm;
-      rec_t_q <= rec_t;
-      rec_a0_q <= recip_a0(rec_index);
-    end
+  logic clk_stage_2;
+
+  bpde_clock_gate u_gate_stage_2 (
+    .clk         (clk),
+    .enable      (stage[2]),
+    .test_enable (scan_en),
+    .gclk        (clk_stage_2)
+  );
+
+  always_ff @(posedge clk_stage_2) begin
+    linear_a <= recip_a2(rec_index);
+    linear_b <= rec_t;
+    linear_addend <= recip_a1(rec_index);
+    minor_norm_q <= minor_norm;
+    rec_t_q <= rec_t;
+    rec_a0_q <= recip_a0(rec_index);
   end
 
   // ==========================================================================
@@ -499,7 +570,7 @@ module bpde_deorient
     linear_tree = compress(linear_rows, REC_T_BITS + 2);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_stage_3) begin
     linear_sum <= linear_tree.sum[LINEAR_WIDTH-1:0];
     linear_carry <= linear_tree.carry[LINEAR_WIDTH-1:0];
   end
@@ -539,7 +610,24 @@ module bpde_deorient
   assign rec_total = span_add(word_t'(rec_sum), word_t'(rec_carry), 1'b0, rec_span);
   assign recip = rec_total[REC_T_BITS +: RECIP_WIDTH];
 
-  always_ff @(posedge clk) begin
+  logic clk_reciprocal_operand;
+  logic clk_reciprocal_product;
+
+  bpde_clock_gate u_gate_reciprocal_operand (
+    .clk         (clk),
+    .enable      (stage[4] | stage[6]),
+    .test_enable (scan_en),
+    .gclk        (clk_reciprocal_operand)
+  );
+
+  bpde_clock_gate u_gate_reciprocal_product (
+    .clk         (clk),
+    .enable      (stage[5] | stage[7]),
+    .test_enable (scan_en),
+    .gclk        (clk_reciprocal_product)
+  );
+
+  always_ff @(posedge clk_reciprocal_operand) begin
     if (stage[4]) begin
       rec_a <= REC_A_WIDTH'(rec_y1);
       rec_b <= REC_B_WIDTH'(rec_t_q);
@@ -549,7 +637,9 @@ module bpde_deorient
       rec_b <= minor_norm_q;
       rec_addend <= '0;
     end
+  end
 
+  always_ff @(posedge clk_reciprocal_product) begin
     rec_sum <= rec_tree.sum[REC_WIDTH-1:0];
     rec_carry <= rec_tree.carry[REC_WIDTH-1:0];
   end
@@ -600,12 +690,45 @@ module bpde_deorient
   assign atn_total = span_add(word_t'(atn_sum), word_t'(atn_carry), 1'b0, atn_span);
   assign atn_y1 = atn_total[ATN_SHIFT +: ATN_Y1_WIDTH];
 
-  always_ff @(posedge clk) begin
-    if (stage[8]) begin
-      atn_b <= atn_t;
-      atn_a0_q <= atan_a0(atn_index);
-    end
+  logic clk_stage_8;
+  logic clk_arctangent_operand;
+  logic clk_arctangent_product;
+  logic clk_stage_12;
 
+  bpde_clock_gate u_gate_stage_8 (
+    .clk         (clk),
+    .enable      (stage[8]),
+    .test_enable (scan_en),
+    .gclk        (clk_stage_8)
+  );
+
+  bpde_clock_gate u_gate_arctangent_operand (
+    .clk         (clk),
+    .enable      (stage[8] | stage[10]),
+    .test_enable (scan_en),
+    .gclk        (clk_arctangent_operand)
+  );
+
+  bpde_clock_gate u_gate_arctangent_product (
+    .clk         (clk),
+    .enable      (stage[9] | stage[11]),
+    .test_enable (scan_en),
+    .gclk        (clk_arctangent_product)
+  );
+
+  bpde_clock_gate u_gate_stage_12 (
+    .clk         (clk),
+    .enable      (stage[12]),
+    .test_enable (scan_en),
+    .gclk        (clk_stage_12)
+  );
+
+  always_ff @(posedge clk_stage_8) begin
+    atn_b <= atn_t;
+    atn_a0_q <= atan_a0(atn_index);
+  end
+
+  always_ff @(posedge clk_arctangent_operand) begin
     if (stage[8]) begin
       atn_a <= ATN_A_WIDTH'(atan_a2(atn_index));
       atn_addend <= (ATN_A0_WIDTH+1)'(atan_a1(atn_index));
@@ -613,15 +736,17 @@ module bpde_deorient
       atn_a <= atn_y1;
       atn_addend <= {atn_a0_q, 1'b0};
     end
+  end
 
+  always_ff @(posedge clk_arctangent_product) begin
     atn_sum <= atn_tree.sum[ATN_WIDTH-1:0];
     atn_carry <= atn_tree.carry[ATN_WIDTH-1:0];
+  end
 
-    // The coefficient generator checks that alpha stays within [0, 1/8 turn]
-    // for every q, so no clamp is needed
-    if (stage[12]) begin
-      alpha_q <= atn_total[ATN_T_BITS +: ALPHA_WIDTH];
-    end
+  // The coefficient generator checks that alpha stays within [0, 1/8 turn]
+  // for every q, so no clamp is needed
+  always_ff @(posedge clk_stage_12) begin
+    alpha_q <= atn_total[ATN_T_BITS +: ALPHA_WIDTH];
   end
 
   // ==========================================================================
@@ -683,15 +808,48 @@ module bpde_deorient
   assign sc_total = span_add(word_t'(sc_sum), word_t'(sc_carry), 1'b0, sc_span);
   assign sc_y = sc_total[SC_T_BITS +: SC_Y_WIDTH];
 
-  always_ff @(posedge clk) begin
-    if (stage[13]) begin
-      cos_a2_q <= cos_a2(sc_index);
-      cos_a1_q <= cos_a1(sc_index);
-      sin_a0_q <= sin_a0(sc_index);
-      cos_a0_q <= cos_a0(sc_index);
-      sc_b <= sc_t;
-    end
+  logic clk_stage_13;
+  logic clk_sine_cosine_operand;
+  logic clk_sine_cosine_product;
+  logic clk_stage_17;
 
+  bpde_clock_gate u_gate_stage_13 (
+    .clk         (clk),
+    .enable      (stage[13]),
+    .test_enable (scan_en),
+    .gclk        (clk_stage_13)
+  );
+
+  bpde_clock_gate u_gate_sine_cosine_operand (
+    .clk         (clk),
+    .enable      (|stage[16:13]),
+    .test_enable (scan_en),
+    .gclk        (clk_sine_cosine_operand)
+  );
+
+  bpde_clock_gate u_gate_sine_cosine_product (
+    .clk         (clk),
+    .enable      (|stage[17:14]),
+    .test_enable (scan_en),
+    .gclk        (clk_sine_cosine_product)
+  );
+
+  bpde_clock_gate u_gate_stage_17 (
+    .clk         (clk),
+    .enable      (stage[17]),
+    .test_enable (scan_en),
+    .gclk        (clk_stage_17)
+  );
+
+  always_ff @(posedge clk_stage_13) begin
+    cos_a2_q <= cos_a2(sc_index);
+    cos_a1_q <= cos_a1(sc_index);
+    sin_a0_q <= sin_a0(sc_index);
+    cos_a0_q <= cos_a0(sc_index);
+    sc_b <= sc_t;
+  end
+
+  always_ff @(posedge clk_sine_cosine_operand) begin
     if (stage[13]) begin
       sc_a <= SC_A_WIDTH'(sin_a2(sc_index));
       sc_addend <= SC_A0_WIDTH'(sin_a1(sc_index));
@@ -705,13 +863,15 @@ module bpde_deorient
       sc_a <= SC_A_WIDTH'(sc_y);
       sc_addend <= cos_a0_q;
     end
+  end
 
+  always_ff @(posedge clk_sine_cosine_product) begin
     sc_sum <= sc_tree.sum[SC_WIDTH-1:0];
     sc_carry <= sc_tree.carry[SC_WIDTH-1:0];
+  end
 
-    if (stage[17]) begin
-      sin_q <= sc_y;
-    end
+  always_ff @(posedge clk_stage_17) begin
+    sin_q <= sc_y;
   end
 
   // x < 0 exchanges sine and cosine of the half angle
@@ -723,11 +883,18 @@ module bpde_deorient
   assign c = pass_4.negative_x ? sin_q : sc_y;
   assign s = pass_4.negative_x ? sc_y : sin_q;
 
-  always_ff @(posedge clk) begin
-    if (stage[18]) begin
-      c_q <= c;
-      s_q <= s;
-    end
+  logic clk_stage_18;
+
+  bpde_clock_gate u_gate_stage_18 (
+    .clk         (clk),
+    .enable      (stage[18]),
+    .test_enable (scan_en),
+    .gclk        (clk_stage_18)
+  );
+
+  always_ff @(posedge clk_stage_18) begin
+    c_q <= c;
+    s_q <= s;
   end
 
   // ==========================================================================
@@ -763,7 +930,33 @@ module bpde_deorient
   assign t12_total = span_add(word_t'(t12_sum), word_t'(t12_carry), 1'b0, t12_span);
   assign t12_rounded = t12_total[SC_DATA_FRAC +: 18];
 
-  always_ff @(posedge clk) begin
+  // Both rotation multipliers share the operand and result clocks
+  logic clk_rotation_operand;
+  logic clk_rotation_product;
+  logic clk_stage_21;
+
+  bpde_clock_gate u_gate_rotation_operand (
+    .clk         (clk),
+    .enable      (|stage[21:18]),
+    .test_enable (scan_en),
+    .gclk        (clk_rotation_operand)
+  );
+
+  bpde_clock_gate u_gate_rotation_product (
+    .clk         (clk),
+    .enable      (|stage[22:19]),
+    .test_enable (scan_en),
+    .gclk        (clk_rotation_product)
+  );
+
+  bpde_clock_gate u_gate_stage_21 (
+    .clk         (clk),
+    .enable      (stage[21]),
+    .test_enable (scan_en),
+    .gclk        (clk_stage_21)
+  );
+
+  always_ff @(posedge clk_rotation_operand) begin
     if (stage[18]) begin
       t12_a <= c;
       t12_b <= T12_B_WIDTH'(pass_4.t12_re);
@@ -777,15 +970,20 @@ module bpde_deorient
       t12_a <= s_q;
       t12_b <= pass_5.t13_im;
     end
+  end
 
-    // A select register of its own keeps the feedback rows off the valid chain
+  // A select register of its own keeps the feedback rows off the valid chain
+  always_ff @(posedge clk) begin
     t12_accumulate <= stage[19] || stage[21];
+  end
+
+  always_ff @(posedge clk_rotation_product) begin
     t12_sum <= t12_tree.sum[T12_WIDTH-1:0];
     t12_carry <= t12_tree.carry[T12_WIDTH-1:0];
+  end
 
-    if (stage[21]) begin
-      t12_re_q <= t12_rounded;
-    end
+  always_ff @(posedge clk_stage_21) begin
+    t12_re_q <= t12_rounded;
   end
 
   // ==========================================================================
@@ -863,7 +1061,7 @@ module bpde_deorient
   assign t33_span = span_terms(t33_sum, t33_carry, 1'b1);
   assign t33_total = span_add(t33_sum, t33_carry, 1'b1, t33_span);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_rotation_operand) begin
     if (stage[18]) begin
       rot_a <= c;
       rot_b <= s;
@@ -878,10 +1076,16 @@ module bpde_deorient
       rot_b <= ROT_WIDTH'(pass_5.x);
     end
 
-    // The base row is zero outside cycle 21, and the feedback select is a
-    // register of its own, so neither row waits on a stage valid bit
+    // The base row is zero outside cycle 21, so it waits on no stage valid bit
     rot_addend <= stage[20] ? base_row[ROT_SUM_WIDTH-1:0] : '0;
+  end
+
+  // The feedback select is a register of its own for the same reason
+  always_ff @(posedge clk) begin
     rot_accumulate <= stage[21];
+  end
+
+  always_ff @(posedge clk_rotation_product) begin
     rot_sum <= rot_tree.sum[ROT_SUM_WIDTH-1:0];
     rot_carry <= rot_tree.carry[ROT_SUM_WIDTH-1:0];
   end
@@ -890,15 +1094,22 @@ module bpde_deorient
   // Stage 23: outputs
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (stage[23]) begin
-      t11_o <= pass_5.t11;
-      t23_im_o <= pass_5.t23_im;
-      t22r <= rot_total[DIAG_SHIFT +: 18];
-      t33r <= t33_total[DIAG_SHIFT +: 18];
-      t12r_re <= t12_re_q;
-      t12r_im <= t12_rounded;
-    end
+  logic clk_stage_23;
+
+  bpde_clock_gate u_gate_stage_23 (
+    .clk         (clk),
+    .enable      (stage[23]),
+    .test_enable (scan_en),
+    .gclk        (clk_stage_23)
+  );
+
+  always_ff @(posedge clk_stage_23) begin
+    t11_o <= pass_5.t11;
+    t23_im_o <= pass_5.t23_im;
+    t22r <= rot_total[DIAG_SHIFT +: 18];
+    t33r <= t33_total[DIAG_SHIFT +: 18];
+    t12r_re <= t12_re_q;
+    t12r_im <= t12_rounded;
   end
 
 endmodule

@@ -7,7 +7,11 @@ BUILD ?= $(ROOT)/build/deorient
 SEED  ?= 1
 
 HERE    := $(ROOT)/tests/unit/deorient
-RTL     := $(ROOT)/rtl/bpde_coeff_pkg.sv $(ROOT)/rtl/bpde_deorient.sv
+RTL     := $(ROOT)/rtl/bpde_coeff_pkg.sv $(ROOT)/rtl/bpde_deorient.sv $(ROOT)/rtl/bpde_clock_gate.sv
+KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELLS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+           $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+WAIVER  := $(ROOT)/tests/unit/frontend/kit_models.vlt
 BENCH   := $(HERE)/bpde_deorient_tb.sv
 VECTORS := $(BUILD)/vectors_seed$(SEED).hex
 MODEL   := $(BUILD)/obj/Vbpde_deorient_tb
@@ -18,7 +22,8 @@ LOG     := $(BUILD)/test.log
 all: lint test
 
 lint:
-	verilator --lint-only -Wall --top-module bpde_deorient $(RTL)
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module bpde_deorient \
+	  $(WAIVER) $(RTL) $(CELLS)
 
 # the log is checked as well as the exit code, so a run that stops early fails
 test: $(MODEL) $(VECTORS)
@@ -31,10 +36,10 @@ $(VECTORS): $(HERE)/gen_deorient_vectors.py $(ROOT)/model/deorient.py $(ROOT)/mo
 	mkdir -p $(BUILD)
 	python3 $(HERE)/gen_deorient_vectors.py $@ --seed $(SEED)
 
-$(MODEL): $(RTL) $(BENCH)
+$(MODEL): $(RTL) $(BENCH) $(WAIVER)
 	mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -j 4 --top-module bpde_deorient_tb \
-	  -Mdir $(BUILD)/obj $(RTL) $(BENCH)
+	  -Wno-SPECIFYIGN -Mdir $(BUILD)/obj $(WAIVER) $(RTL) $(BENCH) $(CELLS)
 
 clean:
 	rm -rf $(BUILD)/obj $(LOG) $(BUILD)/vectors_seed*.hex

@@ -35,6 +35,7 @@ module bpde_deorient_tb;
   ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (in_valid),
     .t11       (t11),
     .t22       (t22),
