@@ -114,6 +114,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/place_repair.tcl
 # The library's fanout limit of 8 binds the tree as well.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_LIST           = sg13g2_buf_8
+export CTS_SINK_BUFFER        = sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/clock_trunk.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts.tcl
