@@ -11,7 +11,7 @@ index 49f5ba9..c517579 100644
      .t11       (rotated_t11),
      .t22r      (rotated_t22),
 diff --git a/rtl/bpde_solver.sv b/rtl/bpde_solver.sv
-index e767d42..d227eca 100644
+index ba8533b..84bcb0f 100644
 --- a/rtl/bpde_solver.sv
 +++ b/rtl/bpde_solver.sv
 @@ -12,6 +12,7 @@ module bpde_solver #(
@@ -34,9 +34,9 @@ index e767d42..d227eca 100644
    input  logic        [15:0] cfg_data,
    /* verilator lint_on UNUSEDSIGNAL */
    output logic               out_valid,
-@@ -184,28 +184,47 @@ module bpde_solver #(
+@@ -201,30 +201,49 @@ module bpde_solver #(
+   );
  
-   // Loaded every cycle, because stage 2 reads them in the next cycle
    logic signed [19:0] c0_1;
 -  // Read only by the later branch rule, which compares c0 with shifted tp.
 -  // Kept through synthesis so that the change adds no flops here.
@@ -45,7 +45,7 @@ index e767d42..d227eca 100644
 -  /* verilator lint_on UNUSEDSIGNAL */
 +  logic signed [19:0] tp_1;
  
-   always_ff @(posedge clk) begin
+   always_ff @(posedge clk_discriminant) begin
      c0_1 <= 20'(t11_0) - 20'(t22_0) - 20'(t33_0) + (20'(a_signed) <<< 1);
      tp_1 <= 20'(t11_0) + 20'(t22_0) + 20'(t33_0);
    end
@@ -84,6 +84,10 @@ index e767d42..d227eca 100644
 +
 +  assign tp_shifted = tp_1 >>> branch_shift;
  
+-  // Left on the free-running clock, because the later rule's configuration
+-  // flops join its clock leaf and load while the pipeline is drained
++  // Left on the free-running clock, because the branch shift flops join its
++  // clock leaf and load while the pipeline is drained
    always_ff @(posedge clk) begin
      if (stage[2]) begin
 -      surface_2 <= c0_1 > 0;

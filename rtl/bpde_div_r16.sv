@@ -108,9 +108,17 @@ module bpde_div_r16 (
   logic        check_invalid;
   logic        check_saturate;
 
-  // Stage 2 takes these only in the cycle after start, so no load enable
-  // is needed.
-  always_ff @(posedge clk) begin
+  // Stage 2 takes these only in the cycle after start
+  logic clk_check;
+
+  bpde_clock_gate u_gate_check (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (clk_check)
+  );
+
+  always_ff @(posedge clk_check) begin
     check_dividend <= dividend[34:0];
     check_divisor <= divisor[18:0] << lead_zeros;
     check_shift <= lead_zeros;
@@ -141,14 +149,21 @@ module bpde_div_r16 (
   logic        norm_saturate;
 
   // held through the four iterations, until the next division loads it
-  always_ff @(posedge clk) begin
-    if (stage_valid[0]) begin
-      norm_low <= shifted_dividend[15:0];
-      norm_divisor <= check_divisor;
-      norm_top <= top_bit;
-      norm_invalid <= check_invalid;
-      norm_saturate <= check_saturate;
-    end
+  logic clk_normalize;
+
+  bpde_clock_gate u_gate_normalize (
+    .clk         (clk),
+    .enable      (stage_valid[0]),
+    .test_enable (scan_en),
+    .gclk        (clk_normalize)
+  );
+
+  always_ff @(posedge clk_normalize) begin
+    norm_low <= shifted_dividend[15:0];
+    norm_divisor <= check_divisor;
+    norm_top <= top_bit;
+    norm_invalid <= check_invalid;
+    norm_saturate <= check_saturate;
   end
 
   // ==========================================================================
@@ -244,8 +259,18 @@ module bpde_div_r16 (
                           | (step_b_carry[18:0] & multiple_b[18:0]);
 
   // The initial residual is loaded at the end of the loop, where the select
-  // is early, rather than multiplexed in front of the digit selection.
-  always_ff @(posedge clk) begin
+  // is early, rather than multiplexed in front of the digit selection. The
+  // fourth iteration's residual goes to the final registers alone.
+  logic clk_residual;
+
+  bpde_clock_gate u_gate_residual (
+    .clk         (clk),
+    .enable      (|stage_valid[3:0]),
+    .test_enable (scan_en),
+    .gclk        (clk_residual)
+  );
+
+  always_ff @(posedge clk_residual) begin
     if (stage_valid[0]) begin
       residual_sum <= {1'b0, shifted_dividend[34:16]};
       residual_carry <= top_multiple[21:2];
@@ -258,15 +283,35 @@ module bpde_div_r16 (
   end
 
   // A division started four cycles later loads the residual on the edge
-  // that ends this one, so the last residual is also copied aside.
+  // that ends this one, so the last residual is also copied aside. The
+  // digits shift in over the four iterations.
   logic [19:0] final_sum;
   logic [19:0] final_carry;
   logic [15:0] quotient_plus;
   logic [15:0] quotient_minus;
+  logic        clk_final;
+  logic        clk_digits;
 
-  always_ff @(posedge clk) begin
+  bpde_clock_gate u_gate_final (
+    .clk         (clk),
+    .enable      (stage_valid[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_final)
+  );
+
+  bpde_clock_gate u_gate_digits (
+    .clk         (clk),
+    .enable      (|stage_valid[4:1]),
+    .test_enable (scan_en),
+    .gclk        (clk_digits)
+  );
+
+  always_ff @(posedge clk_final) begin
     final_sum <= next_sum;
     final_carry <= next_carry;
+  end
+
+  always_ff @(posedge clk_digits) begin
     quotient_plus <= {quotient_plus[11:0], digit_a[3:2], digit_b[3:2]};
     quotient_minus <= {quotient_minus[11:0], digit_a[0], digit_a[1], digit_b[0], digit_b[1]};
   end
@@ -277,7 +322,7 @@ module bpde_div_r16 (
   logic held_invalid;
   logic held_saturate;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_final) begin
     held_top <= norm_top;
     held_invalid <= norm_invalid;
     held_saturate <= norm_saturate;
@@ -311,11 +356,18 @@ module bpde_div_r16 (
                 : held_saturate ? 16'hFFFF
                 : {quotient_low[15] ^ held_top, quotient_low[14:0]};
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[5]) begin
-      quotient <= result;
-      flag <= held_invalid | held_saturate;
-    end
+  logic clk_quotient;
+
+  bpde_clock_gate u_gate_quotient (
+    .clk         (clk),
+    .enable      (stage_valid[5]),
+    .test_enable (scan_en),
+    .gclk        (clk_quotient)
+  );
+
+  always_ff @(posedge clk_quotient) begin
+    quotient <= result;
+    flag <= held_invalid | held_saturate;
   end
 
 endmodule

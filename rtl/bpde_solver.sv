@@ -34,8 +34,8 @@ module bpde_solver #(
 
   // Pixels arrive at least four cycles apart. A register loaded by its stage
   // valid bit therefore holds its value for four cycles, and later stages read
-  // it there instead of from a copy. Registers read only in the next cycle
-  // load every cycle and need no enable.
+  // it there instead of from a copy. Each register group has a clock gate
+  // that opens only in the stages whose loads are read later.
 
   // ==========================================================================
   // Carry-save trees
@@ -152,6 +152,15 @@ module bpde_solver #(
   assign hh2_next = hh2_tree[19:0] + hh2_tree[TREE_WIDTH+19:TREE_WIDTH];
   assign vv2_next = vv2_tree[19:0] + vv2_tree[TREE_WIDTH+19:TREE_WIDTH];
 
+  logic clk_input;
+
+  bpde_clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (stage[0]),
+    .test_enable (scan_en),
+    .gclk        (clk_input)
+  );
+
   logic        [15:0] a_0;
   logic signed [19:0] hh2_0;
   logic signed [19:0] vv2_0;
@@ -161,17 +170,15 @@ module bpde_solver #(
   logic signed [17:0] t12_re_0;
   logic signed [17:0] t12_im_0;
 
-  always_ff @(posedge clk) begin
-    if (stage[0]) begin
-      a_0 <= t23_im[15] ? 16'(-t23_wide) : 16'(t23_wide);
-      hh2_0 <= hh2_next;
-      vv2_0 <= vv2_next;
-      t11_0 <= t11;
-      t22_0 <= t22r;
-      t33_0 <= t33r;
-      t12_re_0 <= t12r_re;
-      t12_im_0 <= t12r_im;
-    end
+  always_ff @(posedge clk_input) begin
+    a_0 <= t23_im[15] ? 16'(-t23_wide) : 16'(t23_wide);
+    hh2_0 <= hh2_next;
+    vv2_0 <= vv2_next;
+    t11_0 <= t11;
+    t22_0 <= t22r;
+    t33_0 <= t33r;
+    t12_re_0 <= t12r_re;
+    t12_im_0 <= t12r_im;
   end
 
   logic signed [16:0] a_signed;
@@ -182,7 +189,17 @@ module bpde_solver #(
   // Stage 1: discriminant and total power
   // ==========================================================================
 
-  // Loaded every cycle, because stage 2 reads them in the next cycle
+  // The stage 1 registers below, with base, t22r - a and the lower volume
+  // test, are read in stages 2 and 3 only
+  logic clk_discriminant;
+
+  bpde_clock_gate u_gate_discriminant (
+    .clk         (clk),
+    .enable      (stage[1]),
+    .test_enable (scan_en),
+    .gclk        (clk_discriminant)
+  );
+
   logic signed [19:0] c0_1;
   // Read only by the later branch rule, which compares c0 with shifted tp.
   // Kept through synthesis so that the change adds no flops here.
@@ -190,7 +207,7 @@ module bpde_solver #(
   (* keep *) logic signed [19:0] tp_1;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_discriminant) begin
     c0_1 <= 20'(t11_0) - 20'(t22_0) - 20'(t33_0) + (20'(a_signed) <<< 1);
     tp_1 <= 20'(t11_0) + 20'(t22_0) + 20'(t33_0);
   end
@@ -203,6 +220,8 @@ module bpde_solver #(
   // fit beside it
   logic surface_2;
 
+  // Left on the free-running clock, because the later rule's configuration
+  // flops join its clock leaf and load while the pipeline is drained
   always_ff @(posedge clk) begin
     if (stage[2]) begin
       surface_2 <= c0_1 > 0;
@@ -219,6 +238,16 @@ module bpde_solver #(
   localparam tree_row_t THRESHOLD_OFFSET =
       TREE_WIDTH'(-(64'sd255 <<< 19) - (64'sd1 <<< 25) + 64'sd64);
 
+  // Stage 2 registers are read in stage 3 only
+  logic clk_volume;
+
+  bpde_clock_gate u_gate_volume (
+    .clk         (clk),
+    .enable      (stage[2]),
+    .test_enable (scan_en),
+    .gclk        (clk_volume)
+  );
+
   // The thresholds arrive from the configuration block at the far end of
   // the channel, so the one in use is registered here. Thresholds change
   // only while the pipeline is empty.
@@ -231,7 +260,16 @@ module bpde_solver #(
   logic               below_1;
   logic               above_2;
 
-  always_ff @(posedge clk) begin
+  logic clk_threshold;
+
+  bpde_clock_gate u_gate_threshold (
+    .clk         (clk),
+    .enable      (stage[0] | stage[1]),
+    .test_enable (scan_en),
+    .gclk        (clk_threshold)
+  );
+
+  always_ff @(posedge clk_threshold) begin
     threshold <= stage[1] ? thr_high : thr_low;
   end
 
@@ -248,10 +286,11 @@ module bpde_solver #(
   assign threshold_tree = reduce_rows(threshold_rows, 10);
   assign threshold_margin = threshold_tree[28:0] + threshold_tree[TREE_WIDTH+28:TREE_WIDTH];
 
-  always_ff @(posedge clk) begin
-    if (stage[1]) begin
-      below_1 <= ~threshold_margin[28];
-    end
+  always_ff @(posedge clk_discriminant) begin
+    below_1 <= ~threshold_margin[28];
+  end
+
+  always_ff @(posedge clk_volume) begin
     above_2 <= threshold_margin[28];
   end
 
@@ -268,7 +307,7 @@ module bpde_solver #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [19:0] t22_less_a_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_discriminant) begin
     base_1 <= 19'(t33_0) - 19'(a_signed);
     t22_less_a_1 <= 20'(t22_0) - 20'(a_signed);
   end
@@ -350,7 +389,7 @@ module bpde_solver #(
   logic [19:0] bounce_carry_2;
   logic [1:0]  bounce_carry_in_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_volume) begin
     pvc_fifteen_2 <= 19'(((21'(base_positive) << 4) - 21'(base_positive)) >> 2);
     d_four_2 <= t22_less_a_1 - 20'(base_positive);
     correlation_sum_2 <= correlation_tree[37:18] ^ {20{below_1}};
@@ -409,20 +448,27 @@ module bpde_solver #(
   assign d_volume = bounce_tree_3[19:0] + bounce_tree_3[TREE_WIDTH+19:TREE_WIDTH];
   assign cre_next = volume_share ? cre_volume[18:0] : 19'(t12_re_0);
 
+  logic clk_model;
+
+  bpde_clock_gate u_gate_model (
+    .clk         (clk),
+    .enable      (stage[3]),
+    .test_enable (scan_en),
+    .gclk        (clk_model)
+  );
+
   logic        [1:0]  vm_3;
   logic        [18:0] pvc_3;
   logic        [15:0] a_3;
   logic signed [19:0] s_3;
   logic signed [19:0] d_3;
 
-  always_ff @(posedge clk) begin
-    if (stage[3]) begin
-      vm_3 <= vm_next;
-      pvc_3 <= pvc_next;
-      a_3 <= a_0;
-      s_3 <= s_next;
-      d_3 <= volume_share ? d_volume : d_four_2;
-    end
+  always_ff @(posedge clk_model) begin
+    vm_3 <= vm_next;
+    pvc_3 <= pvc_next;
+    a_3 <= a_0;
+    s_3 <= s_next;
+    d_3 <= volume_share ? d_volume : d_four_2;
   end
 
   // ==========================================================================
@@ -472,7 +518,17 @@ module bpde_solver #(
   logic        [35:0] square_sum_held;
   logic        [35:0] square_carry_held;
 
-  always_ff @(posedge clk) begin
+  // cim is loaded in stage 2 and cre in stage 3
+  logic clk_square_operand;
+
+  bpde_clock_gate u_gate_square_operand (
+    .clk         (clk),
+    .enable      (stage[2] | stage[3]),
+    .test_enable (scan_en),
+    .gclk        (clk_square_operand)
+  );
+
+  always_ff @(posedge clk_square_operand) begin
     square_in <= stage[3] ? cre_next : 19'(t12_im_0);
   end
 
@@ -505,7 +561,17 @@ module bpde_solver #(
 
   assign square_tree = reduce_rows(square_rows, SQUARE_ROWS);
 
-  always_ff @(posedge clk) begin
+  // cim^2 is held in stage 3 and n in stage 4
+  logic clk_square_sum;
+
+  bpde_clock_gate u_gate_square_sum (
+    .clk         (clk),
+    .enable      (stage[3] | stage[4]),
+    .test_enable (scan_en),
+    .gclk        (clk_square_sum)
+  );
+
+  always_ff @(posedge clk_square_sum) begin
     square_sum_held <= square_tree[35:0];
     square_carry_held <= square_tree[TREE_WIDTH+35:TREE_WIDTH];
   end
@@ -515,11 +581,20 @@ module bpde_solver #(
   // ==========================================================================
 
   // n is added in two halves, the low one in stage 5
+  logic clk_dividend;
+
+  bpde_clock_gate u_gate_dividend (
+    .clk         (clk),
+    .enable      (stage[5]),
+    .test_enable (scan_en),
+    .gclk        (clk_dividend)
+  );
+
   logic [18:0] n_low_5;
   logic [35:18] n_sum_5;
   logic [35:18] n_carry_5;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_dividend) begin
     n_low_5 <= 19'(square_sum_held[17:0]) + 19'(square_carry_held[17:0]);
     n_sum_5 <= square_sum_held[35:18];
     n_carry_5 <= square_carry_held[35:18];
@@ -527,6 +602,15 @@ module bpde_solver #(
 
   // The divisor is s or d, and the other one is kept, so that after division
   // divisor + q and other - q give both powers
+  logic clk_division;
+
+  bpde_clock_gate u_gate_division (
+    .clk         (clk),
+    .enable      (stage[6]),
+    .test_enable (scan_en),
+    .gclk        (clk_division)
+  );
+
   logic        [35:0] n_6;
   logic signed [19:0] divisor_6;
   logic signed [19:0] other_6;
@@ -535,16 +619,14 @@ module bpde_solver #(
   logic        [1:0]  vm_6;
   logic               surface_6;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_division) begin
     n_6 <= {n_sum_5 + n_carry_5 + 18'(n_low_5[18]), n_low_5[17:0]};
-    if (stage[6]) begin
-      divisor_6 <= surface_2 ? s_3 : d_3;
-      other_6 <= surface_2 ? d_3 : s_3;
-      pvc_6 <= pvc_3;
-      a_6 <= a_3;
-      vm_6 <= vm_3;
-      surface_6 <= surface_2;
-    end
+    divisor_6 <= surface_2 ? s_3 : d_3;
+    other_6 <= surface_2 ? d_3 : s_3;
+    pvc_6 <= pvc_3;
+    a_6 <= a_3;
+    vm_6 <= vm_3;
+    surface_6 <= surface_2;
   end
 
   // ==========================================================================
@@ -567,6 +649,15 @@ module bpde_solver #(
   );
 
   // Operands held across the division
+  logic clk_held;
+
+  bpde_clock_gate u_gate_held (
+    .clk         (clk),
+    .enable      (stage[10]),
+    .test_enable (scan_en),
+    .gclk        (clk_held)
+  );
+
   logic signed [19:0] divisor_10;
   logic signed [19:0] other_10;
   logic        [18:0] pvc_10;
@@ -574,15 +665,13 @@ module bpde_solver #(
   logic        [1:0]  vm_10;
   logic               surface_10;
 
-  always_ff @(posedge clk) begin
-    if (stage[10]) begin
-      divisor_10 <= divisor_6;
-      other_10 <= other_6;
-      pvc_10 <= pvc_6;
-      a_10 <= a_6;
-      vm_10 <= vm_6;
-      surface_10 <= surface_6;
-    end
+  always_ff @(posedge clk_held) begin
+    divisor_10 <= divisor_6;
+    other_10 <= other_6;
+    pvc_10 <= pvc_6;
+    a_10 <= a_6;
+    vm_10 <= vm_6;
+    surface_10 <= surface_6;
   end
 
   // ==========================================================================
@@ -604,12 +693,20 @@ module bpde_solver #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic        [3:0]  branch_14;
 
-  always_ff @(posedge clk) begin
-    if (stage[DONE_STAGE]) begin
-      ps_14 <= surface_10 ? power_sum : power_difference;
-      pd_14 <= surface_10 ? power_difference : power_sum;
-      branch_14 <= {quotient_flag, surface_10, vm_10};
-    end
+  // shared with the scaled volume power
+  logic clk_powers;
+
+  bpde_clock_gate u_gate_powers (
+    .clk         (clk),
+    .enable      (stage[DONE_STAGE]),
+    .test_enable (scan_en),
+    .gclk        (clk_powers)
+  );
+
+  always_ff @(posedge clk_powers) begin
+    ps_14 <= surface_10 ? power_sum : power_difference;
+    pd_14 <= surface_10 ? power_difference : power_sum;
+    branch_14 <= {quotient_flag, surface_10, vm_10};
   end
 
   // ==========================================================================
@@ -631,7 +728,17 @@ module bpde_solver #(
   logic [SCALE_SPLIT:0] scale_low;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  always_ff @(posedge clk) begin
+  // loaded ahead of the first stage that scales
+  logic clk_scale_factor;
+
+  bpde_clock_gate u_gate_scale_factor (
+    .clk         (clk),
+    .enable      (stage[12]),
+    .test_enable (scan_en),
+    .gclk        (clk_scale_factor)
+  );
+
+  always_ff @(posedge clk_scale_factor) begin
     scale_factor <= out_scale;
   end
 
@@ -655,7 +762,16 @@ module bpde_solver #(
   logic [26:SCALE_SPLIT] scale_carry;
   logic [SCALE_SPLIT:5]  scale_low_held;
 
-  always_ff @(posedge clk) begin
+  logic clk_scale;
+
+  bpde_clock_gate u_gate_scale (
+    .clk         (clk),
+    .enable      (|stage[16:13]),
+    .test_enable (scan_en),
+    .gclk        (clk_scale)
+  );
+
+  always_ff @(posedge clk_scale) begin
     scale_sum <= scale_tree[26:SCALE_SPLIT];
     scale_carry <= scale_tree[TREE_WIDTH+26:TREE_WIDTH+SCALE_SPLIT];
     scale_low_held <= scale_low[SCALE_SPLIT:5];
@@ -674,19 +790,45 @@ module bpde_solver #(
   logic [15:0] ps_out;
   logic [15:0] pd_out;
 
-  always_ff @(posedge clk) begin
-    if (stage[DONE_STAGE]) begin
-      pv_out <= scaled;
-    end
-    if (stage[15]) begin
-      pc_out <= scaled;
-    end
-    if (stage[16]) begin
-      ps_out <= scaled;
-    end
-    if (stage[17]) begin
-      pd_out <= scaled;
-    end
+  always_ff @(posedge clk_powers) begin
+    pv_out <= scaled;
+  end
+
+  logic clk_helix_power;
+  logic clk_surface_power;
+  logic clk_bounce_power;
+
+  bpde_clock_gate u_gate_helix_power (
+    .clk         (clk),
+    .enable      (stage[15]),
+    .test_enable (scan_en),
+    .gclk        (clk_helix_power)
+  );
+
+  bpde_clock_gate u_gate_surface_power (
+    .clk         (clk),
+    .enable      (stage[16]),
+    .test_enable (scan_en),
+    .gclk        (clk_surface_power)
+  );
+
+  bpde_clock_gate u_gate_bounce_power (
+    .clk         (clk),
+    .enable      (stage[17]),
+    .test_enable (scan_en),
+    .gclk        (clk_bounce_power)
+  );
+
+  always_ff @(posedge clk_helix_power) begin
+    pc_out <= scaled;
+  end
+
+  always_ff @(posedge clk_surface_power) begin
+    ps_out <= scaled;
+  end
+
+  always_ff @(posedge clk_bounce_power) begin
+    pd_out <= scaled;
   end
 
   assign result = {branch_14, pc_out, pv_out, pd_out, ps_out};

@@ -19,6 +19,7 @@ module bpde_div_r16_tb;
   bpde_div_r16 dut (
     .clk      (clk),
     .rst_n    (rst_n),
+    .scan_en  (1'b0),
     .start    (start),
     .dividend (dividend),
     .divisor  (divisor),

@@ -6,7 +6,9 @@ ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 BUILD ?= $(ROOT)/build/be/solver
 SEED  ?= 1
 
-RTL     := $(ROOT)/rtl/bpde_solver.sv $(ROOT)/rtl/bpde_div_r16.sv
+RTL     := $(ROOT)/rtl/bpde_solver.sv $(ROOT)/rtl/bpde_div_r16.sv $(ROOT)/rtl/bpde_clock_gate.sv
+KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELLS   := $(KIT)/sg13g2_udp.v $(KIT)/sg13g2_stdcell.v
 BENCH   := $(ROOT)/tests/unit/solver/bpde_solver_tb.sv
 VECTORS := $(BUILD)/solver_vectors.hex
 MODEL   := $(BUILD)/obj/Vbpde_solver_tb
@@ -24,10 +26,11 @@ $(VECTORS): $(ROOT)/tests/unit/solver/gen_solver_vectors.py $(ROOT)/model/bpde_m
 $(MODEL): $(RTL) $(BENCH)
 	mkdir -p $(BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -j 4 --top-module bpde_solver_tb \
-	  -Mdir $(BUILD)/obj $(RTL) $(BENCH)
+	  -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -Mdir $(BUILD)/obj $(RTL) $(CELLS) $(BENCH)
 
 lint:
-	verilator --lint-only -Wall --top-module bpde_solver $(RTL)
+	verilator --lint-only -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL --top-module bpde_solver \
+	  $(ROOT)/tests/unit/frontend/kit_models.vlt $(RTL) $(CELLS)
 
 clean:
 	rm -rf $(BUILD)/obj $(BUILD)/test.log $(VECTORS)

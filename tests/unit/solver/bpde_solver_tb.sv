@@ -32,6 +32,7 @@ module bpde_solver_tb;
   ) dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .in_valid  (in_valid),
     .t11       (t11),
     .t22r      (t22r),
