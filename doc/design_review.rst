@@ -120,3 +120,69 @@ L6    high      A core reset alone cleared the write        A core reset reaches
                                                             sequence of 88.6 ns (specification
                                                             section 10).
 ====  ========  ==========================================  ====================================  ===========================================
+
+4. Clock gating for power
+=========================
+
+The power section and the clock gating plan (specification sections 12.5 and
+13) were reviewed as a change of the architecture, from the requirements and
+the changed plan alone, with the release 1.1 sign-off figures for power. The
+findings, their fixes and the test or run that covers each are listed in the
+following table.
+
+====  ========  ==========================================  ====================================  ===========================================
+No.   Severity  Failing case                                Fix                                   Covered by
+====  ========  ==========================================  ====================================  ===========================================
+P1    high      Gating alone cannot reach 85 mW. At the     Leaves and branches of the tree are   Sign-off power of both revisions; clock
+                measured 1.8 uW of leaf buffer and 4 uW of  sg13g2_buf_8 under sg13g2_buf_16      network power by level in the power
+                clock pin per flop, the 1,738 flops that    roots (section 12.5). Shared          breakdown
+                load one cycle in four save about 9.9 mW    multipliers' operand and product
+                and the 1,279 flops loaded every cycle      words load only in the cycles whose
+                about 2.4 mW, against 18.4 mW needed.       products are read. Section 13.4
+                                                            gives the estimate by item.
+P2    medium    The plan put the new gates both on the      A gate is placed by the placer next   Clock network power by level; enable paths
+                gated taps and near their registers. The    to its registers and takes its clock  in the sign-off's setup check at the slow
+                tree between tap and gate runs free, so     from its column's gated tap, whose    corner
+                the choice decides whether branch buffers   tree is the only free-running part
+                stop, and how much of the period the        above it (section 13.3).
+                enable keeps.
+P3    low       The break-even rule used 3 uW of leaf per   The rule takes the measured figures   Power of each gate's subtree in the power
+                flop and 2 uW per delay buffer, where       and is applied to every group gated   breakdown
+                release 1.1 measured 1.8 and 3.7 uW, and    by an OR of stage bits (section
+                left out the tap tree. A group of 8 flops   13.2).
+                loading in 73 % of the cycles then loses
+                power.
+P4    medium    A register that loads every cycle and       An enable covers every cycle in       Divider, solver and deorientation unit
+                reads its own value (an iteration word or   which any register reads the value,   benches; the locked bench; mutants that
+                an accumulator) would be gated only on the  the register itself included, and is  drop a term of an enable
+                cycle whose result a later stage reads,     written in the RTL as the gate's
+                and would lose its middle iterations.       enable. A register whose readers
+                                                            cannot be tied to stages stays free-
+                                                            running.
+P5    medium    Gated subtrees tend to arrive late, and     None in the plan. Hold is repaired    Sign-off hold at the fast corner in both
+                balancing only delays early ones at the     by the flow at both corners with a    modes; run record of the first layout
+                slow corner. A 0.24 ns skew between the     0.05 ns margin, and the hold buffer
+                launch and capture gates of a pass-through  count is recorded against release
+                hop fails hold at the fast corner.          1.1.
+P6    medium    Chains stitched by location run from free   None in the plan. The flow leaves     Sign-off hold in shift mode; scan shift
+                flops to gated neighbours, whose clock      scan_en free, so shift paths get      simulation through every chain
+                passes the gate's delay even with scan_en   hold repair, and the sign-off judges
+                high, so a bare Q to SI hop can fail hold   the shift mode.
+                in shift.
+P7    medium    The late change's leaf is made after        None. The tree script holds every     Sign-off fanout and timing of both
+                balancing from the parent of                clock net to the fanout limit after   revisions
+                u_solver/surface_2, which could exceed the  the leaf is made, and surface_*
+                fanout limit and arrive apart from the      stays free-running so that the leaf
+                mean.                                       has a free parent.
+P8    low       The plan said that a reset clears the       Section 13.2 states the argument for  Bench runs reset_core, reset_fmt,
+                stage bits at once. A core reset alone      each reset.                           reset_both and reset_sweep; four-state
+                reaches them only through the result                                              reset simulation
+                path's synchronizer, up to 51.1 ns later.
+P9    low       Section 12.5 still spoke of groups that     Section 12.5 is updated. The outline  Floorplan check; sign-off utilization and
+                load once per pixel, and the unit sizes     is kept and the new utilization is    die area
+                and utilization came from the frozen RTL.   stated from the first layout.
+P10   low       scan_en is held constant in both signed-    None. This holds for the 66 gates of  Not covered
+                off modes, so its path to the clock gates'  release 1.1 as well, and is listed
+                test enables at the change from shift to    as not checked in Bedstraw-PDE
+                capture is never timed.                     Verification.
+====  ========  ==========================================  ====================================  ===========================================

@@ -753,12 +753,12 @@ macro column, and pad buffers give every column the same number of buffers
 from the pin. Each column has two taps: a free tap for its flops and its
 SRAM clock pins, and a gated tap for its clock gates (sg13g2_slgcp_1, test
 enable from ``scan_en``), which sit in front of register groups that load
-once per pixel, the result FIFO's rows included. A gated group whose
+in a minority of cycles (section 13.2), the result FIFO's rows included. A gated group whose
 registers spread over more than 1,000 um, such as the transport's gather
 registers, is driven from the middle of its columns by a spine of its own
 with a split buffer at each column. The tree builder then builds the leaves
-below every tap, split and gate, with at most 8 sinks a leaf (the library's
-fanout limit) and a buffer at least every 100 um. ``clk_fmt`` has a short
+below every tap, split and gate from sg13g2_buf_8, with at most 8 sinks a
+leaf (the library's fanout limit) and a buffer at least every 100 um. ``clk_fmt`` has a short
 trunk of its own from the middle of the east edge, 30 um north of the
 ``clk_core`` trunk.
 
@@ -797,3 +797,147 @@ No chain mixes clocks, so no lockup latch is needed. The flop at the end of a
 chain is never part of a synchronizer, so scan_out never samples a flop that
 may go metastable. scan_out leaves the last flop through a buffer of its own.
 The chain lengths of a database are written to scan_chains.txt beside it.
+
+13. Power
+=========
+
+13.1 Budget
+-----------
+
+The block must draw at most 85 mW on the workload at 142 MHz and the typical
+corner (1.20 V, 25 C), in both revisions. The workload is the testbench's
+``workload`` run: one pixel every 4 cycles while pixels stream, with its fill,
+drain and idle cycles, so that about 27 % of the clk_core cycles have no pixel
+in the deorientation unit or the solver. Power is that of the final netlist
+with its extracted parasitics and the workload's activity, glitches excluded.
+Release 1.1 drew 103.37 mW (base) and 103.45 mW (changed), of which the clock
+network took 39.57 mW, the registers 28.97 mW, the combinational logic
+17.55 mW and the SRAMs 17.11 mW.
+
+13.2 Clock gating
+-----------------
+
+A register group that loads in a minority of cycles is clocked through a
+clock gate (``bpde_clock_gate``, sg13g2_slgcp_1) whose enable is the signal
+that loads the group. The gate latches its enable while its clock is low, so
+the enable must settle before the rising edge at the gate's clock pin, and a
+change while the clock is high does not reach the gated clock. Every enable
+is a stage valid flop or an OR of at most four of them, one or two gate
+levels deep. The gate's test enable is ``scan_en``, so every gate passes the
+clock in shift mode, and in capture the enables come from scan flops. No
+register passes two gates.
+
+The enable of a group covers every cycle in which any register reads the
+group's value, the group itself included. A stage register that a single
+stage bit loads is gated by that bit. A shared multiplier's operand and
+product words, an iteration word and a value read over several stages are
+gated by the OR of the stage bits of those cycles. A register whose readers
+cannot be tied to stages stays free-running. Every enable is written in the
+RTL as the gate's enable, and the gated registers keep no load condition of
+their own.
+
+A group is gated when the power that the gate stops is larger than what it
+adds. With n flops loading in a share a of the workload's cycles, the gate
+stops about n (Pc + Pt) (1 - a), where Pc is a flop's clock pin power (about
+4 uW at full rate) and Pt its share of the tree below the gate (about 2 uW
+for a leaf of eight flops, and up to 7 uW with the branches of a spread
+group). It adds the gate (about 5 uW at full rate), a partly filled leaf
+(up to 15 uW) and the delay buffers that balance its subtree (about 4 uW
+each). A group of 8 flops therefore pays below a load share of about 0.6,
+and a larger group up to about 0.8. Groups gated by an OR of the four stage
+bits of a pixel's window load in 73 % of the workload's cycles and only stop
+in the idle cycles. They are gated where they hold more than 30 flops.
+
+The groups gated since release 1.0 are the input port's word, pixel and
+configuration registers, the coherency former's operand, product and bank
+registers, the window slices' input, capture, history and window registers,
+the transport's gather and broadcast registers and the result FIFO's rows.
+The deorientation unit, the solver and the divider are gated as listed in
+the following table. Each stage bit is a flop of the unit's free-running
+stage chain, and ``in_valid`` of the deorientation unit is the transport's
+``broadcast_valid`` flop. Load shares are over the whole workload run.
+
+===============================  =====  ==============================  ======
+Gate                             Flops  Enable                          Load %
+===============================  =====  ==============================  ======
+u_deorient/u_gate_input            144  in_valid                        18.2
+u_deorient/u_gate_stage_*        1,236  stage[k] of its stage, for k =  18.2
+(14 gates)                              1, 2, 3, 7, 8, 11, 12, 13, 15,
+                                        17, 18, 19, 21 and 23
+u_deorient/u_gate_reciprocal_*     131  stage[4] | stage[6] (operand),  36.4
+                                        stage[5] | stage[7] (product)
+u_deorient/u_gate_arctangent_*     102  stage[8] | stage[10],           36.4
+                                        stage[9] | stage[11]
+u_deorient/u_gate_sine_cosine_*    110  \|stage[16:13], \|stage[17:14]  72.8
+u_deorient/u_gate_rotation_*       264  \|stage[21:18], \|stage[22:19]  72.8
+u_solver/u_gate_input              142  in_valid                        18.2
+u_solver, 11 stage gates           631  one stage bit each              18.2
+u_solver/u_gate_threshold,          94  two adjacent stage bits each    36.3
+_square_operand, _square_sum
+u_solver/u_gate_scale               39  stage[13] to stage[16]          72.7
+u_div, 4 stage gates               159  start or one stage bit each     18.2
+u_div/u_gate_residual, _digits      73  \|stage_valid[3:0],             72.7
+                                        \|stage_valid[4:1]
+===============================  =====  ==============================  ======
+
+The registers left free-running in these units are listed in the following
+table.
+
+=================================  =====  ==============================================
+Registers                          Flops  Reason
+=================================  =====  ==============================================
+Stage valid bits and out_valid        48  They make the enables
+t12_accumulate, rot_accumulate         2  Feedback selects, below the rule
+u_solver/surface_2                     1  Anchors the late change's free-running leaf
+                                          (section 12.5)
+=================================  =====  ==============================================
+
+The other units keep their gating of release 1.1. The coherency former's
+operand and product gates load in 73.8 % of the cycles and stay, since they
+stop 26 % of 288 flops in the idle cycles. The window slices' 46 free-running
+flops (the stage and memory-enable bits), the port registers, the
+configuration registers, the reset synchronizers and the FIFO's pointers are
+each below the rule or make an enable, and stay free-running.
+
+No stage stalls once a word is accepted (section 1), so a gated group never
+holds a pixel across a back-pressure wait, and a gate stays closed while
+``out_ready`` holds the input. The gated registers carry no reset. The result
+path's synchronized reset clears the stage bits of the deorientation unit,
+the solver and the divider, so their gates close on the next low phase of
+the clock. A core reset alone reaches them through that reset, up to 51 ns
+later (section 10.1), and the pixels that finish meanwhile are lost as
+section 10.2 states. The registers then hold stale data that no stage reads
+before the next pixel reloads them.
+
+13.3 Clock tree
+---------------
+
+The new gates take their clock from the gated tap of their column like the
+gates of release 1.1 (section 12.5). The placer puts each gate next to its
+registers, since the gate's only load is its leaf tree, and the tree between
+the gated tap and the gates is the only free-running part above them. Gated
+subtrees are balanced to the same mean as every other root. Leaf and branch
+buffers are sg13g2_buf_8 and each listed net's root buffer sg13g2_buf_16. At
+the clock-tree stage of run 20's placement this cut the tree's power by 29 %
+at full activity with the same insertion delay and skew.
+
+13.4 Estimate
+-------------
+
+The following table gives the estimate that the plan was judged by, from the
+release 1.1 figures. Each figure is an estimate until the sign-off of the
+first layout replaces it.
+
+=========================================  ==========
+Item                                       Power mW
+=========================================  ==========
+Release 1.1, base revision                 103.37
+Deorientation unit and solver gated:       -22 to -29
+clock subtrees (21.59 mW) and flops
+(19.92 mW) at a mean load share of 0.29
+Smaller leaf and branch buffers on the     -3 to -6
+free-running remainder of the tree
+New gates, their leaves and balance        +1
+buffers
+Expected                                   70 to 79
+=========================================  ==========
