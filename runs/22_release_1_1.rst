@@ -9,7 +9,7 @@ Run 22: Sign-off From an Empty Build Folder and Release 1.1
 1. What Ran
 ===========
 
-Release 1.1 is commit 14e8b95 (tag ``release-1.1``). It changes no layout.
+Release 1.1 is commit 14e8b95. It changes no layout.
 Its views, models, model check, changed-revision cases and model tests are
 new, and ``make signoff`` now runs the base's sign-off and the changed
 revision's layout and sign-off side by side. Two kinds of run were made on

@@ -319,6 +319,59 @@ note "hold buffers $hold_buffers"
 note "largest flop clock slew [ns $slowest] ns at $slowest_pin, $over_limit flops above 0.150 ns"
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Each gate's enable slack at its GATE pin, its own clock arrival, and the
+# spread of the flops below it against the clock's mean
+set gated [dict create]
+dict for {clock_name pins} $arrivals {
+  dict for {pin value} $pins {
+    set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+    while {$net ne "NULL"} {
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[$inst findITerm GATE] ne "NULL"} {
+        dict lappend gated [$inst getName] $value
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+}
+
+note ""
+note [format "%-40s %5s %8s %8s %8s %8s %8s" gate flops enable clock "min off" "max off" spread]
+set gate_count 0
+set worst_enable ""
+foreach gate [lsort [dict keys $gated]] {
+  set values [dict get $gated $gate]
+  lassign [summary $values] count least mean most
+  set clock_pin [get_pins $gate/CLK]
+  set clock_name [get_name [lindex [get_property $clock_pin clocks] 0]]
+  set offset_mean [dict get $means $clock_name]
+  set enable [get_property [get_pins $gate/GATE] slack_max]
+  if {$worst_enable eq "" || $enable < $worst_enable} {
+    set worst_enable $enable
+  }
+  incr gate_count
+  note [format "%-40s %5d %8s %8s %8s %8s %8s" $gate $count [ns $enable] [ns [arrival $clock_pin]] \
+    [ns [expr {$least - $offset_mean}]] [ns [expr {$most - $offset_mean}]] [ns [expr {$most - $least}]]]
+}
+if {$gate_count == 0} {
+  puts "ERROR clock_report: no clock gate drives a register"
+  exit 1
+}
+note "$gate_count gates, worst enable slack [ns $worst_enable] ns; off is flop arrival minus the clock's mean"
+
+# ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
 
