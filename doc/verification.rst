@@ -205,23 +205,30 @@ at scan_in and scan_out, and the capture cycle is not simulated.
 4. Mutants
 ==========
 
-``signoff run --only mutants`` catches 27 of 30 drawn mutants and 16 of the
-20 in the control draw. The survivors were each run or read, and none is
-reached by a short test:
+``signoff run --only mutants`` catches 29 of 30 drawn mutants and 17 of the
+20 in the control draw, on the clock-gated RTL of release 1.2 (CI's
+``signoff-function``). The survivors were each run or read:
 
-* ``u_solver.u_div.norm_low[2]`` stuck at 1. Divisors that pixels can reach
-  are below 2^16, so the divider's normalizing shift is at least 3 and the
-  bit is a shifted-in zero worth less than one unit of the dividend. The
-  quotient, a floor, does not change.
-* ``u_deorient.pass_1[1]`` and ``u_solver.a_10[12]`` inverted. Both are
-  registers that hold their value between loads, so the inverted output is
-  fed back and the stored value toggles every cycle. Every read comes an even
-  number of cycles after the load, because pixels are exactly 4 cycles apart
-  in every unit, and so sees the right value.
-* In the control draw, two inverted load enables in the deorientation unit,
-  whose inputs are stable in the cycles around the load, and two lost resets
-  in the input port (``pace`` and ``draining``), which the clocked logic
-  clears during a reset anyway, since the clocks run.
+* ``u_deorient.t12_sum[38]`` stuck at 1. The deorientation unit's bench
+  catches it, but only with rotation inputs near 32,768 in magnitude, such as
+  a t12r_re of 46,340, which the window sums at the ports never produce. The
+  locked top-level bench therefore cannot reach it.
+* ``u_deorient.shift_q[4]`` stuck at 0 (control draw). A shift of 16 occurs
+  only when the minor operand is 0, where the quotient is 0 for either
+  shift. The unit bench covers shifts 0 to 16 and passes with the mutant in.
+* In the control draw, two lost resets in the input port (``pace`` and
+  ``draining``), which the clocked logic clears during a reset anyway, since
+  the clocks run.
+
+The release 1.1 draw on the ungated RTL caught 27 of 30 and 16 of 20. Its
+survivor ``u_solver.u_div.norm_low[2]`` stuck at 1, which no pixel in range
+can reach, is still not caught by the top-level bench when injected by hand
+into the gated RTL. The divider's unit bench catches it (22,907,147,603 /
+524,287 gave 43,692 for 43,691). Every term of every OR enable of the solver
+and the divider was dropped by hand in a scratch copy, one at a time (17
+variants), and each failed the ``workload`` run. Dropping the stage[6] term
+of the deorientation unit's reciprocal operand gate failed its unit bench
+(203,424 of 221,376 vectors).
 
 5. Coverage
 ===========
@@ -236,9 +243,12 @@ design,bench,coverage``. Each module's instances count as one, and the bar is
 leaves out 16 points in ``element_form`` of ``bpde_coherency`` and
 ``square_row_count`` of ``bpde_solver``.
 
-At the last run every one of the 772 counted lines and 255 counted branches
-was reached. The command reports totals, and the branches by module in the
-following table are taken from the simulator's coverage data of the same run.
+On the clock-gated RTL of release 1.2 (CI's ``signoff-function``) every one
+of the 766 counted lines and 199 counted branches was reached. The gated
+registers lost their load conditions, which accounts for the lower counts.
+The command reports totals. The branches by module in the following table
+were taken from the simulator's coverage data of the release 1.1 run (772
+lines and 255 branches) and were not split again for the gated RTL.
 
 =================  ==========
 Module             Branches
@@ -500,7 +510,9 @@ warns of undriven wires in the coefficient functions of ``bpde_coeff_pkg``.
 Simulation never shows a synchronizer taking its third edge, so the benches
 allow that edge in the reset timing but never see it. The scan bench does not
 simulate a capture cycle, and Verilator reads an unknown on the scan path as
-0. No ATPG or fault simulation has been run.
+0. No ATPG or fault simulation has been run. Both signed-off modes hold
+``scan_en`` constant, so its paths to the test enables of the clock gates at
+the change from shift to capture are not timed.
 
 The changed revision's layout (run 21) passed its release run, with
 gate-level simulation and equivalence against the changed RTL's own
