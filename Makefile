@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        OPENROAD_EXE=$(OPENROAD) \
        YOSYS_EXE=$(YOSYS)
 
-.PHONY: synth floorplan place cts global-route route final clean-flow
+.PHONY: synth floorplan place cts global-route route final hold-fix clean-flow
 
 synth:
 	$(ORFS) synth
@@ -52,8 +52,21 @@ global-route:
 route:
 	$(ORFS) route
 
+# The hold fix runs once on each new routed database
 final:
 	$(ORFS) finish
+	if [ ! -f $(RESULTS)/6_0_hold_fix.done ] || [ $(RESULTS)/5_3_fillcell.odb -nt $(RESULTS)/6_0_hold_fix.done ]; then \
+	  $(MAKE) --no-print-directory hold-fix || exit 1; \
+	fi
+
+# Last hold repair on the extracted, routed database, then the final reports
+# and GDS again from its result
+hold-fix:
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_0_hold_fix_before.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_fix.tcl RUN_LOG_NAME_STEM=6_0_hold_fix
+	grep -q "FLW-0999" $(LOGS)/6_0_hold_fix.log
+	$(ORFS) SKIP_REPORT_METRICS=1 do-6_report do-gds
+	touch $(RESULTS)/6_0_hold_fix.done
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/*/ihp-sg13g2/$(DESIGN)/$(FLOW_VARIANT)

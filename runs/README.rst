@@ -76,6 +76,9 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 21   21_late_change.rst (changed)        release       +0.232     0          +0.057 (worst)   0         0    1.220 mm2     58,467 logic
 22   22_release_1_1.rst (base)           release       +0.291     0          +0.058 (worst)   0         0    1.217 mm2     58,162 logic
 22   22_release_1_1.rst (changed)        release       +0.232     0          +0.057 (worst)   0         0    1.220 mm2     58,467 logic
+23   23_clock_gating.rst                 clock tree    -0.021     -0.021     +0.054 / +0.046  \-        \-   \-            \-
+23   23_clock_gating.rst                 global route  +0.098     0          +0.060 / +0.051  0         \-   \-            \-
+23   23_clock_gating.rst                 sign-off      +0.291     0          -0.038 (worst)   0         \-   \-            \-
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and

@@ -1,0 +1,105 @@
+.. ============================================================================
+.. 23_clock_gating.rst: clock-gated RTL, smaller tree buffers, hold fix
+.. ============================================================================
+
+=====================================================
+Runs 23 and 24: Clock Gating and the Last Hold Fix
+=====================================================
+
+1. Cause
+========
+
+Release 1.1 drew 103.37 mW on the workload (base) and 103.45 mW (changed),
+against the new goal of 85 mW. The power breakdown of run 20
+(``runs/power_breakdown.rst``) put 39.57 mW in the clock network, 94 % of it
+in the tree builder's buffers, all sg13g2_buf_16, and found no clock gate in
+the deorientation unit or the solver, whose 3,149 flops and their subtrees
+drew 41.5 mW.
+
+Two changes followed, both in the specification's section 13:
+
+- The RTL gates 3,125 of those flops behind 45 new clock gates, one for each
+  group that loads on the same stage bits (specification section 13.2).
+- The tree builder takes sg13g2_buf_8 for leaves and branches under
+  sg13g2_buf_16 roots. On run 20's placement the clock-tree stage alone
+  gave a tree 29 % lower in power at full activity with the same insertion
+  delay and skew (section 4).
+
+2. Run 23
+=========
+
+Run 23 is ``make signoff`` on a clean clone of commit 0216688 from an empty
+build folder, eight threads. The flow took 4,416 s (run 22: 5,313 s).
+
+The clock tree stage placed 111 clock gates, of which four of the
+deorientation unit's (its input registers and the pass-through banks of
+stages 3, 7 and 11) spread over more than 1,000 um and got gated spines.
+It balanced 131 roots::
+
+    [INFO FLW-0951] Gate u_deorient/u_gate_stage_7/u_cell: registers over columns 1 to 3, split into 3.
+    [INFO FLW-0953] Balance clk_core round 0: 131 roots, target 3.255 ns, earliest 1.284 ns before it, stage 0.200 ns, 200 delay buffers.
+    [INFO FLW-0942] Clock pins over 0.12 ns slew: 51, each now on a buffer of its own.
+
+Global routing ended without overflow on 4.50 m of wire (run 20: 5.07 m).
+The route repair inserted 253 hold buffers on the extracted design, and its
+second pass repaired setup on the global-route estimate, removing 2
+buffers, before the full reroute.
+
+The sign-off run was stopped during DRC, after every other group but the
+goals and the record had reported. The hold check failed at one SRAM data
+input in every corner and both modes, and the rebuilt views differed from
+the committed ones, as expected after a new layout::
+
+    fail hold/func/fast_1p32V_m40C: -0.0377 ns (at least 0), u_slice_t23_im/stored[3]$_DFF_P_/Q to u_slice_t23_im/u_sram/u_macro/A_DIN[19]; 2 of 15697 endpoints miss, by 0.0644 ns in all
+    fail hold/func/slow_1p08V_125C: -0.011973 ns (at least 0), u_slice_t23_im/stored[3]$_DFF_P_/Q to u_slice_t23_im/u_sram/u_macro/A_DIN[19]; 1 of 15697 endpoints miss, by 0.01197 ns in all
+
+Setup passed with +0.291 ns at the slow corner. Power, IR drop, routing,
+LVS, equivalence, the bench and gate-level simulation passed. The sum over
+the power check's instances was 69.14 mW.
+
+The path runs from the capture flop through a capacitance repeater
+(``wire10779``, sg13g2_buf_4) that the route repair's second pass had left
+on the net. The SRAM's hold time is 0.366 ns at the fast corner, and its
+clock arrived 0.061 ns before the launching flop's.
+
+3. Hold fix
+===========
+
+The route repair's second pass repairs setup alone, on the global-route
+estimate, and may take out hold buffers again. ``make hold-fix``
+(``flow/hold_fix.tcl``), now part of ``make final``, repairs hold once more
+on the extracted final database at sign-off's capacitance scale with a
+margin of 0.05 ns. It locks every cell that the repair did not add or
+resize, legalizes, and routes the design again in full, as the route repair
+does. On run 23's database it read the same worst slack as the sign-off::
+
+    [INFO FLW-0997] Hold fix: worst hold slack -0.038 ns on the extracted design, margin 0.05 ns.
+    [INFO FLW-0998] Hold fix: 2 cells added, 0 resized.
+    [INFO FLW-0999] Hold fix: 74535 nets to route again.
+
+4. Tree buffers
+===============
+
+The tree builder had chosen sg13g2_buf_16 for every buffer. Before run 23,
+the clock-tree stage was run three times from run 20's placement
+(``make do-4_1_cts`` in a build folder of its own, four threads) with the
+buffer lists in the following table, and each result was read in OpenROAD
+with the functional SDC, propagated clocks and placement parasitics, without
+workload activity, so every clock net toggles at the clock's rate. The trial
+lists were chosen from the cause, not swept: a leaf of eight flops needs far
+less drive than sg13g2_buf_16 gives.
+
+=============================  ========  ======  ===========  ==========  =========
+Leaf and branch buffers        Clock mW  buf_16  Smaller      Slew fixes  Target ns
+=============================  ========  ======  ===========  ==========  =========
+buf_16 (run 20's tree)             48.3   2,403  0                     0      3.238
+buf_4 leaves, buf_16 branches      37.3   1,811  560 buf_4             0      3.238
+buf_8 leaves and branches          34.3     821  1,632 buf_8          10      3.286
+=============================  ========  ======  ===========  ==========  =========
+
+Slew fixes are clock pins over 0.12 ns at the slow corner that the tree
+script put on buffers of their own, and the target is the balance mean. The
+skew report gave the same latencies in all three (clk_core 2.33 ns to the
+latest flop, 1.37 ns of setup skew against the transport's gate, which the
+tree script balances afterwards). The third list was taken for run 23.
+These figures are at full activity, so the workload saving is smaller.
