@@ -159,11 +159,12 @@ P4    medium    A register that loads every cycle and       An enable covers eve
                 and would lose its middle iterations.       enable. A register whose readers
                                                             cannot be tied to stages stays free-
                                                             running.
-P5    medium    Gated subtrees tend to arrive late, and     None in the plan. Hold is repaired    Sign-off hold at the fast corner in both
-                balancing only delays early ones at the     by the flow at both corners with a    modes; run record of the first layout
-                slow corner. A 0.24 ns skew between the     0.05 ns margin, and the hold buffer
-                launch and capture gates of a pass-through  count is recorded against release
-                hop fails hold at the fast corner.          1.1.
+P5    medium    Gated subtrees tend to arrive late, and     Hold is repaired by the flow at both  Sign-off hold at the fast corner in both
+                balancing only delays early ones at the     corners with a 0.05 ns margin, and    modes; run record of the first layout
+                slow corner. A 0.24 ns skew between the     once more on the extracted final
+                launch and capture gates of a pass-through  database (make hold-fix), added
+                hop fails hold at the fast corner.          after run 23 missed one SRAM data
+                                                            input by 0.038 ns.
 P6    medium    Chains stitched by location run from free   None in the plan. The flow leaves     Sign-off hold in shift mode; scan shift
                 flops to gated neighbours, whose clock      scan_en free, so shift paths get      simulation through every chain
                 passes the gate's delay even with scan_en   hold repair, and the sign-off judges

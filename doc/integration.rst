@@ -27,12 +27,11 @@ For the same input the two revisions differ only in pixels with
 0 < c0 <= tp >> BRANCH_SHIFT, which take the surface branch in the base and
 the double-bounce branch in the changed revision. A configuration write to
 address 0x03 drains the pipeline in both revisions and has an effect only in
-the changed one. The changed revision is the base's routed database (run 20)
-with the change's cells added by the ECO script in eco/ (run 21): 311 cells
-added, 9 removed, none resized or moved. Its pins, macros, supply grid and
-clock tree are those of the base, and its three new flops hang on the spare
-leaf clkbuf_late_change. Both revisions passed their release runs (run 22,
-commit 14e8b95, release 1.1); the README gives the verdict lines.
+the changed one. The changed revision is the base's routed database (run 24)
+with the change's cells added by the ECO script in eco/: 307 cells added, 10
+removed, none resized or moved. Its pins, macros, supply grid and clock tree
+are those of the base, and its three new flops hang on the spare leaf
+clkbuf_late_change. The README gives the verdict lines of release 1.2.
 
 2. Pins
 =======
@@ -78,25 +77,38 @@ TopMetal2 grid comes on top of the block's own. The block's share of the
 points are written by ``tools/power_sources.tcl`` (``make power-sources``)
 into the sign-off configuration.
 
+The block draws 69.0 mW on the workload at 142 MHz and the typical corner
+(base revision, run 24, ``runs/power_breakdown.rst`` section 8), against
+103.4 mW in release 1.1 and the specification's limit of 85 mW. The clock
+network takes 19.9 mW of it, the registers 17.6 mW, the logic 14.4 mW and
+the SRAMs 17.1 mW. Most registers are clock-gated, so the block's current
+follows its traffic: with no pixel in flight the deorientation unit and the
+solver stop their clocks, and the block's current falls accordingly. The
+chip must not rely on that for its own supply sizing, which should assume
+the workload figure.
+
 4. Clocks
 =========
 
 ``clk_core`` runs at 142 MHz and ``clk_fmt`` at 100 MHz, asynchronous to each
 other. In scan shift both run at 25 MHz. Each clock has its own tree from its
 pin, a trunk along the channel's centre line (specification, section 12.5).
+Release 1.2 clocks 7,168 of the 7,463 flops through 111 clock gates, whose
+test enable is ``scan_en``, and builds the leaves and branches of sg13g2_buf_8.
 The chip balances its own registers against the insertion delays in the
 following table, the earliest and latest rising arrival at the block's
 registers from the clock pin. They are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the base revision's timing models, written
-by ``make views`` from run 20's final database (section 7), one corner a
-session.
+by ``make views`` from run 24's final database (section 7), one corner a
+session. The latest arrival at the slow corner is 0.16 ns later than in
+release 1.1 (2.897 ns), because the smaller tree buffers are slower.
 
 ========  ======================  ======================
 Corner    clk_core, min / max     clk_fmt, min / max
 ========  ======================  ======================
-slow      2.201 / 2.897 ns        0.882 / 0.918 ns
-typ       1.435 / 1.856 ns        0.570 / 0.594 ns
-fast      1.005 / 1.276 ns        0.404 / 0.420 ns
+slow      2.193 / 3.057 ns        0.899 / 0.981 ns
+typ       1.427 / 1.933 ns        0.573 / 0.623 ns
+fast      1.000 / 1.306 ns        0.399 / 0.430 ns
 ========  ======================  ======================
 
 Run 20's sign-off run gave mean arrivals of 2.669, 1.733 and 1.208 ns for
@@ -121,9 +133,9 @@ rises no earlier than the third clk_core edge.
 Eight scan chains run from ``scan_in[N]`` to ``scan_out[N]``. Shift mode holds
 ``test_mode`` and ``scan_en`` at 1, which bypasses the reset synchronizers
 and forces every clock gate on. The chains of the base revision are listed
-in the following table (runs 17 and 20). The changed revision's three new
-flops join chain 3 after u_solver/surface_2, so that chain is 1,056 flops
-long there (run 21, where ``make eco-scan-shift`` passed all eight chains).
+in the following table (run 24). The changed revision's three new flops
+join chain 4 after u_solver/surface_2, so that chain is 1,055 flops long
+there.
 
 =======  ========  ===================================  ================================
 Chain    Clock     Length                               Ports
@@ -136,8 +148,9 @@ Chain    Clock     Length                               Ports
 ========
 
 Each revision is handed over as the views below, written from its own final
-database by ``make views FLOW_VARIANT=base`` (run 20's layout) or ``make views
-FLOW_VARIANT=eco`` (run 21's layout) into ``build/views/<variant>/``. ``make
+database by ``make views FLOW_VARIANT=base`` (run 24's base layout) or ``make
+views FLOW_VARIANT=eco`` (run 24's changed layout) into
+``build/views/<variant>/``. ``make
 views-all`` writes both revisions. Every parasitic file and timing model is
 written in an OpenROAD session that holds only its own corner's standard-cell
 and SRAM Liberty, because with several corners loaded the fast model takes
@@ -305,11 +318,11 @@ The SRAM's timing and power come from its own Liberty views, and its fast
 corner uses the -55 C view in place of -40 C. Every figure that involves the
 SRAM's timing rests on that model.
 
-The base revision's views were built from run 20's final database and the
-changed revision's from run 21's. ``make views`` passed its 18 checks on
-each and the models matched the flat block (section 7.6). The clean
-``make signoff`` of run 22 rebuilt both layouts and wrote the same ten text
-views byte for byte. No view has
+Both revisions' views were built from run 24's final databases. ``make
+views`` passed its 18 checks on each and the models matched the flat block
+(section 7.6). No clean ``make signoff`` has yet rebuilt run 24's layouts
+from an empty build folder. Release 1.1's views were rebuilt byte for byte
+by such a run (run 22). No view has
 been used at chip level: the abstract has not been placed, gridded or
 routed in a chip floorplan, and no chip netlist has been timed with the
 models.

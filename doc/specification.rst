@@ -927,8 +927,7 @@ at full activity with the same insertion delay and skew.
 -------------
 
 The following table gives the estimate that the plan was judged by, from the
-release 1.1 figures. Each figure is an estimate until the sign-off of the
-first layout replaces it.
+release 1.1 figures, and the result of the layout of release 1.2.
 
 =========================================  ==========
 Item                                       Power mW
@@ -942,4 +941,6 @@ free-running remainder of the tree
 New gates, their leaves and balance        +1
 buffers
 Expected                                   70 to 79
+Sign-off of run 24, base                   69.14
+Sign-off of run 24, changed                69.24
 =========================================  ==========

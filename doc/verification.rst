@@ -499,7 +499,9 @@ of 0 failed 6.
 
 The testbench has run on the synthesized and final netlists, and equivalence
 and the RTL comparison have passed, in the sign-off runs of runs 11, 13, 16,
-17 and 20.
+17, 20, 23 and 24. The clock-gated RTL of release 1.2 was checked against
+the locked bench's expected outputs, which did not change, and by the unit
+benches, whose vectors did not change either.
 The RTL comparison rests on 20,000 random cycles for 116 of its 25,030
 compare points (run 13), inside the slices' window sums, rather than on a
 proof. The scan shift and four-state reset simulations passed in both runs, the first on the

@@ -103,3 +103,35 @@ skew report gave the same latencies in all three (clk_core 2.33 ns to the
 latest flop, 1.37 ns of setup skew against the transport's gate, which the
 tree script balances afterwards). The third list was taken for run 23.
 These figures are at full activity, so the workload saving is smaller.
+
+5. Run 24
+=========
+
+Run 24 is run 23's database after ``make hold-fix``, with the late change
+laid out on it by ``make eco`` and both revisions signed off with
+``--record``. The hold fix's reroute ended without a marker after antenna
+repair, and the sign-off's hold check passed at every corner and mode. The
+late change added 307 cells, resized and moved none, removed 10 and added 7
+antenna diodes, with 657 nets rerouted (run 21: 311 cells on run 20)::
+
+    [INFO FLW-0972] ECO: cells added 307, resized 0, moved 0, removed 10, antenna diodes added 7, nets rerouted 657.
+
+The following table compares run 24 with release 1.1. Slacks are the worst
+of both modes at any corner, as the sign-off reports them.
+
+=============================  ============  ============  ============  ============
+Figure                         Base, run 20  Base, run 24  Changed, 21   Changed, 24
+=============================  ============  ============  ============  ============
+Workload power                 103.37 mW     69.14 mW      103.45 mW     69.24 mW
+Setup slack                    +0.291 ns     +0.249 ns     +0.232 ns     +0.249 ns
+Hold slack                     +0.058 ns     +0.061 ns     +0.057 ns     +0.051 ns
+Clock gates                    66            111           66            111
+Clock network cells            3,448         3,807         \-            \-
+Hold buffers                   863           1,241         \-            \-
+Wire length (global route)     5.07 m        4.50 m        \-            \-
+Flow wall time                 5,313 s       4,416 s       \-            \-
+=============================  ============  ============  ============  ============
+
+The power of each revision is the sum over the sign-off's power instances.
+The clock network and hold buffer counts are the power breakdown's, and the
+flow's wall time excludes the hold fix, which took 20 minutes.
