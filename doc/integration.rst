@@ -111,13 +111,14 @@ typ       1.427 / 1.933 ns        0.573 / 0.623 ns
 fast      1.000 / 1.306 ns        0.399 / 0.430 ns
 ========  ======================  ======================
 
-Run 20's sign-off run gave mean arrivals of 2.669, 1.733 and 1.208 ns for
-clk_core and 0.950, 0.612 and 0.430 ns for clk_fmt at the slow, typical and
-fast corners.
+Run 24's sign-off run gave mean arrivals of 2.691, 1.727 and 1.185 ns for
+clk_core and 0.979, 0.621 and 0.428 ns for clk_fmt at the slow, typical and
+fast corners (run 20: 2.669, 1.733 and 1.208 ns for clk_core).
 
 The changed revision keeps the base's clock tree. Its own timing models
-(run 21) give the same figures within 1 ps (clk_core at the slow corner
-2.201 / 2.898 ns).
+(run 24) give clk_core at the slow corner as 2.209 / 3.076 ns. Its clk_core
+insertion is 6 to 19 ps later than the base's at every corner, which was
+not traced further.
 
 5. Resets
 =========
@@ -208,7 +209,8 @@ then tables against the chip's load a second time (section 7.6). The shift model
 pins. Test mode bypasses the reset synchronizers, so the reset pins' setup
 arcs change and rst_fmt_n gains one to clk_core. Every other arc of the
 shift models, the insertion delays of section 4 among them, agrees with the
-functional models within 0.3 ps on run 20's and run 21's databases.
+functional models within 0.3 ps on run 20's and run 21's databases, and
+were not compared so on run 24's.
 
 write_timing_model lists VDD and VSS as plain input pins.
 ``tools/write_views.tcl`` writes them back as ``pg_pin`` groups
@@ -290,17 +292,18 @@ wrapper (``tools/compare_model.py``). Every input's setup and hold slack,
 every output's earliest and latest arrival and each clock's insertion must
 agree within 0.5 ps, or within 1 % on an arrival. scan_out[7] is allowed
 30 ps, because its 4 mm route from the east end, which the model leaves out,
-makes the model 24 to 26 ps early. ``make views-compare-case`` moves one
+makes the model 23 to 27 ps early. ``make views-compare-case`` moves one
 arc of a copy by 10 ps, and the check must fail. The largest differences on
-run 20's and run 21's databases are given in the following table, model
-minus block (``runs/views_model_check.rst``).
+run 24's databases of both revisions are given in the following table,
+model minus block, functional mode. Release 1.1's figures on runs 20 and 21
+are in ``runs/views_model_check.rst``.
 
 ======  ========================  ==========================  ==========================
 Corner  Largest, both modes       Next, base                  Next, changed
 ======  ========================  ==========================  ==========================
-slow    -23.6 ps, scan_out[7]     -2.76 ps, in_ready          -2.96 ps, in_ready
-typ     -25.5 ps, scan_out[7]     -2.89 ps, in_ready          -2.88 ps, in_ready
-fast    -26.3 ps, scan_out[7]     -2.65 ps, in_ready          -2.64 ps, in_ready
+slow    -23.9 ps, scan_out[7]     -2.24 ps, scan_out[6]       -2.24 ps, scan_out[6]
+typ     -26.1 ps, scan_out[7]     -2.09 ps, scan_out[6]       -2.10 ps, scan_out[6]
+fast    -27.0 ps, scan_out[7]     -1.89 ps, scan_out[1]       -1.89 ps, scan_out[1]
 ======  ========================  ==========================  ==========================
 
 Slacks and insertion delays agree to 0.01 ps. The comparison leaves the

@@ -681,6 +681,12 @@ Channel                     core height less two macro rows             646.96 u
 South row                   5 macros and 4 gaps of 20 um                4,002.40 um
 ==========================  ==========================================  ==================
 
+Release 1.2 keeps this outline with its macros, pins and power grid. Its
+clock-gated RTL lost the hold multiplexers of 3,125 flops, so the placed
+cells take 1,032,992 um2 and the utilization at placement is 50.9 % (run
+24), below the 52 % target. The outline was not derived again, and the miss
+stays open.
+
 The extra area over the first outline (4,063.20 x 892.08 um) is taken in
 width. The height stays that of the two macro rows and the channel, so the
 pins keep their place on the channel's centre line and the rows keep their
