@@ -135,3 +135,40 @@ Flow wall time                 5,313 s       4,416 s       \-            \-
 The power of each revision is the sum over the sign-off's power instances.
 The clock network and hold buffer counts are the power breakdown's, and the
 flow's wall time excludes the hold fix, which took 20 minutes.
+
+The ``--record`` runs on run 24's build (the flow of commit 0216688 and the
+hold fix and ECO stage as in commit bc8639b; both ran the extra DRC
+rules) ended::
+
+    SIGNOFF PASS bedstraw_pde: 30 passed; not applicable: frozen, levels, faults, record
+    SIGNOFF PASS bedstraw_pde-eco: 31 passed; not applicable: levels, faults, record
+
+They took 3,556 s and 3,569 s side by side at six cores each. The base's
+own scripts passed 4 of 5. ``make check-final`` failed on utilization at
+placement alone, 50.9 % against 52 +- 1 %, because the outline of release
+1.1 was kept (``signoff/pending``)::
+
+    FAIL  utilization  50.9 % (cells 1032992 um2, macros 838625 um2, core 3673801 um2; target 52 +- 1 %)
+
+The changed revision's own scripts passed 4 of 4 (frozen check, scan
+shift, latency and four-state reset). Both revisions' views were written by
+``make views`` from these databases in 287 s and 272 s, and their models
+matched the flat block (largest difference -27.0 ps on scan_out[7] at the
+fast corner, otherwise 2.24 ps).
+
+Release 1.2 is commit 1dd613f, which adds these views and the renewed
+``runs/signoff.csv``. ``signoff run --release`` on it, with run 24's build,
+took about 23 minutes for both revisions side by side at four cores each
+and ended::
+
+    SIGNOFF PASS bedstraw_pde: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS bedstraw_pde-eco: 32 passed; not applicable: levels, faults
+
+6. Not Run
+==========
+
+``make signoff`` has not yet run from an empty build folder on a commit
+with the hold fix. The clock-tree power was judged at full activity before
+routing, since the workload's activity exists only for a final netlist. The
+insertion of the changed revision's clk_core tree is 6 to 19 ps later than
+the base's in its timing models, which was not traced.
