@@ -164,11 +164,18 @@ and ended::
     SIGNOFF PASS bedstraw_pde: 31 passed; not applicable: frozen, levels, faults
     SIGNOFF PASS bedstraw_pde-eco: 32 passed; not applicable: levels, faults
 
+A clean ``make final NUM_CORES=8`` on a fresh clone of commit 402bd3d,
+whose flow, ECO and sign-off inputs equal the release commit's (run 25),
+took 98 minutes from an empty build folder. Its hold fix read the same
+-0.038 ns and added the same 2 cells, and its final netlist, DEF and SDC
+were byte-identical to run 24's base.
+
 6. Not Run
 ==========
 
-``make signoff`` has not yet run from an empty build folder on a commit
-with the hold fix. The clock-tree power was judged at full activity before
+``make signoff`` has not yet run from an empty build folder on the release
+commit, so the changed revision's layout, the views and the sign-off have
+not been rebuilt so. Run 25 rebuilt only the base layout. The clock-tree power was judged at full activity before
 routing, since the workload's activity exists only for a final netlist. The
 insertion of the changed revision's clk_core tree is 6 to 19 ps later than
 the base's in its timing models, which was not traced.

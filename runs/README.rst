@@ -81,6 +81,7 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 23   23_clock_gating.rst                 sign-off      +0.291     0          -0.038 (worst)   0         \-   \-            \-
 24   23_clock_gating.rst (base)          sign-off      +0.249     0          +0.061 (worst)   0         0    1.154 mm2     55,581 logic
 24   23_clock_gating.rst (changed)       sign-off      +0.249     0          +0.051 (worst)   0         0    1.158 mm2     55,744 logic
+25   23_clock_gating.rst                 final         \-         \-         \-               \-        \-   \-            same as 24
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and
