@@ -182,8 +182,9 @@ P8    low       The plan said that a reset clears the       Section 13.2 states 
 P9    low       Section 12.5 still spoke of groups that     Section 12.5 is updated. The outline  Floorplan check; sign-off utilization and
                 load once per pixel, and the unit sizes     is kept and the new utilization is    die area
                 and utilization came from the frozen RTL.   stated from the first layout.
-P10   low       scan_en is held constant in both signed-    None. This holds for the 66 gates of  Not covered
-                off modes, so its path to the clock gates'  release 1.1 as well, and is listed
-                test enables at the change from shift to    as not checked in Bedstraw-PDE
-                capture is never timed.                     Verification.
+P10   low       scan_en is held constant in both signed-    None. This holds for the 66 gates of  Not covered by the sign-off. A probe on run
+                off modes, so its path to the clock gates'  release 1.1 as well, and is listed    24's base at the slow corner, case analysis
+                test enables at the change from shift to    as not checked in Bedstraw-PDE        lifted: latest arrival at a scan or test
+                capture is never timed.                     Verification.                         enable 5.356 ns (clock-gating run record,
+                                                                                                  section 6)
 ====  ========  ==========================================  ====================================  ===========================================

@@ -117,8 +117,13 @@ fast corners (run 20: 2.669, 1.733 and 1.208 ns for clk_core).
 
 The changed revision keeps the base's clock tree. Its own timing models
 (run 24) give clk_core at the slow corner as 2.209 / 3.076 ns. Its clk_core
-insertion is 6 to 19 ps later than the base's at every corner, which was
-not traced further.
+insertion, the models' earliest and latest arrival, is 6 to 19 ps later than
+the base's at every corner. The late
+change rerouted five nets of the tree's trunk and gated spines, whose new
+routes carry 41 to 121 fF more, so that each register's clock arrives 12 to
+125 ps later at the slow corner than in the base (a probe on run 24's
+databases, clock-gating run record, section 6). The changed revision's models and
+sign-off include it.
 
 5. Resets
 =========
@@ -133,7 +138,14 @@ rises no earlier than the third clk_core edge.
 
 Eight scan chains run from ``scan_in[N]`` to ``scan_out[N]``. Shift mode holds
 ``test_mode`` and ``scan_en`` at 1, which bypasses the reset synchronizers
-and forces every clock gate on. The chains of the base revision are listed
+and forces every clock gate on. ``scan_en`` is static in a mode, and its change
+between shift and capture is not timed in either signed-off mode. A probe
+on run 24's base at the slow corner, with its case analysis lifted and the
+port switched at a clk_core edge, found its latest arrival at a scan or test
+enable 5.356 ns after the port, within one clk_core period; hold and the
+fast corner were not read. A tester that changes scan_en one clk_fmt period
+(10 ns) or more before the next active edge of either clock allows for
+that arrival. The chains of the base revision are listed
 in the following table (run 24). The changed revision's three new flops
 join chain 4 after u_solver/surface_2, so that chain is 1,055 flops long
 there.

@@ -514,7 +514,9 @@ allow that edge in the reset timing but never see it. The scan bench does not
 simulate a capture cycle, and Verilator reads an unknown on the scan path as
 0. No ATPG or fault simulation has been run. Both signed-off modes hold
 ``scan_en`` constant, so its paths to the test enables of the clock gates at
-the change from shift to capture are not timed.
+the change from shift to capture are not timed. A probe outside the sign-off
+read only their setup at the slow corner on run 24's base (Bedstraw-PDE
+Integration Notes, section 6).
 
 The changed revision's layout (run 21) passed its release run, with
 gate-level simulation and equivalence against the changed RTL's own

@@ -170,12 +170,51 @@ took 98 minutes from an empty build folder. Its hold fix read the same
 -0.038 ns and added the same 2 cells, and its final netlist, DEF and SDC
 were byte-identical to run 24's base.
 
-6. Not Run
+6. Probes on Run 24's Databases
+===============================
+
+Two probes read run 24's final databases in OpenROAD outside the sign-off,
+at the slow corner (slow Liberty of the cells and SRAMs, each revision's
+slow SPEF and functional SDC from ``make views``). Their scripts were not
+committed.
+
+The changed revision's later clock insertion. The latest rising arrival at
+each of the 7,377 clk_core register clock pins that both revisions share was
+read with sta::vertex_worst_arrival_path_rf. Every one is later in the
+changed revision, by 12.1 to 125.0 ps (4,343 pins by 10 to 20 ps, 1,248 by
+40 to 50 ps, 35 by over 120 ps, the gather registers among them). The
+SPEF files show why. The late-change script reroutes every net whose
+pins changed and every net with a Metal1 or Metal2 segment within 0.48 um
+of a new or changed cell. That took in five nets of the tree's upper
+levels, and their new routes carry more capacitance::
+
+    clknet_gated_spine_6_1    0.0866 -> 0.2077 pF
+    clknet_gated_spine_5_1    0.1067 -> 0.1690 pF
+    clknet_trunk_clk_core_3   0.2850 -> 0.3415 pF
+    clknet_gated_spine_3_2    0.2104 -> 0.2607 pF
+    clknet_gated_spine_4_2    0.2738 -> 0.3149 pF
+
+clkbuf_trunk_clk_core_3 feeds every column, so each sink gets its share;
+the gated spines add the rest to their own registers. The tree's cells are
+unchanged (the sign-off's frozen check passed), and the changed revision's
+sign-off timed these routes (setup +0.249 ns, hold +0.051 ns, port
+registers 0.122 ns from the mean). The late-change script keeps no clock
+net out of that rule; a later revision of it should place new cells off
+the tree's upper-level wires or keep those nets' routes.
+
+scan_en at the change from shift to capture. With the case analysis on
+scan_en lifted and an input delay of 0 against clk_core at its port (the
+functional SDC's driving cell kept), scan_en's latest arrival at a scan or
+test enable pin was 5.356 ns (u_solver/pd_14[11]), and every clk_core scan
+and test enable met setup at the next edge with at least 3.330 ns
+(u_result_fifo/g_row[4].u_gate). scan_en still is not timed in a signed-off
+mode, and the probe did not read hold or the fast corner.
+
+7. Not Run
 ==========
 
 ``make signoff`` has not yet run from an empty build folder on the release
 commit, so the changed revision's layout, the views and the sign-off have
 not been rebuilt so. Run 25 rebuilt only the base layout. The clock-tree power was judged at full activity before
 routing, since the workload's activity exists only for a final netlist. The
-insertion of the changed revision's clk_core tree is 6 to 19 ps later than
-the base's in its timing models, which was not traced.
+changed revision's clock tree carries the reroute of section 6.
