@@ -69,6 +69,51 @@ proc read_corner {corner} {
   }
 }
 
+# write_timing_model writes a pin's timing groups in an order that changed
+# between two sessions on the same database (rst_core_n's setup checks to
+# clk_core and clk_fmt), so a rebuilt model differed from the committed one
+# in order alone. Each run of consecutive timing groups at one level is
+# written sorted by related pin, timing type and text.
+proc sort_timing_groups {lines} {
+  set result {}
+  set count  [llength $lines]
+  set i 0
+  while {$i < $count} {
+    set line [lindex $lines $i]
+    if {![regexp {^(\s*)timing\(\)\s*\{\s*$} $line -> indent]} {
+      lappend result $line
+      incr i
+      continue
+    }
+    set groups {}
+    while {$i < $count && [regexp {^(\s*)timing\(\)\s*\{\s*$} [lindex $lines $i] -> level]
+           && $level eq $indent} {
+      set group {}
+      set related ""
+      set type ""
+      while {1} {
+        if {$i >= $count} {
+          puts "ERROR write_views: timing group without its end"
+          exit 1
+        }
+        set member [lindex $lines $i]
+        lappend group $member
+        incr i
+        regexp {^\s*related_pin\s*:\s*"([^"]*)"} $member -> related
+        regexp {^\s*timing_type\s*:\s*(\S+?)\s*;} $member -> type
+        if {[llength $group] > 1 && [regexp {^(\s*)\}\s*$} $member -> level] && $level eq $indent} {
+          break
+        }
+      }
+      lappend groups [list "$related $type [join $group \n]" $group]
+    }
+    foreach entry [lsort -index 0 $groups] {
+      lappend result {*}[lindex $entry 1]
+    }
+  }
+  return $result
+}
+
 read_db $database
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -310,7 +355,7 @@ switch $step {
       puts "ERROR write_views: $lib.raw has $mapped nom_voltage and supply pins '$supplies'"
       exit 1
     }
-    write_lines $lib $lines
+    write_lines $lib [sort_timing_groups $lines]
     file delete $lib.raw
   }
 
