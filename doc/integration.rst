@@ -228,7 +228,10 @@ write_timing_model lists VDD and VSS as plain input pins.
 ``tools/write_views.tcl`` writes them back as ``pg_pin`` groups
 (``voltage_name`` VDD or VSS, ``pg_type`` primary_power or primary_ground)
 and adds the library's ``voltage_map (VDD, <corner supply>)`` and
-``voltage_map (VSS, 0.0)``. Every other line is kept as written. Each model
+``voltage_map (VSS, 0.0)``. Each run of a pin's timing groups is written
+sorted by related pin, timing type and text, because write_timing_model
+wrote rst_core_n's setup checks to clk_core and clk_fmt in either order
+from the same database (run 26). Every other line is kept as written. Each model
 reads without a message in OpenROAD (read_liberty) and in Yosys
 (read_liberty -lib), which then lists neither supply as a port. Loading
 functional and shift models in one OpenSTA session gives STA-1111 warnings

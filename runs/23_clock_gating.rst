@@ -2,9 +2,9 @@
 .. 23_clock_gating.rst: clock-gated RTL, smaller tree buffers, hold fix
 .. ============================================================================
 
-=====================================================
-Runs 23 and 24: Clock Gating and the Last Hold Fix
-=====================================================
+=======================================================================
+Runs 23 to 27: Clock Gating, the Last Hold Fix and the Release Rebuild
+=======================================================================
 
 1. Cause
 ========
@@ -39,6 +39,11 @@ It balanced 131 roots::
     [INFO FLW-0951] Gate u_deorient/u_gate_stage_7/u_cell: registers over columns 1 to 3, split into 3.
     [INFO FLW-0953] Balance clk_core round 0: 131 roots, target 3.255 ns, earliest 1.284 ns before it, stage 0.200 ns, 200 delay buffers.
     [INFO FLW-0942] Clock pins over 0.12 ns slew: 51, each now on a buffer of its own.
+
+.. image:: img/run23_final.png
+   :width: 100%
+
+Run 23's final layout, drawn by ``make layout-image``.
 
 Global routing ended without overflow on 4.50 m of wire (run 20: 5.07 m).
 The route repair inserted 253 hold buffers on the extracted design, and its
@@ -116,6 +121,12 @@ antenna diodes, with 657 nets rerouted (run 21: 311 cells on run 20)::
 
     [INFO FLW-0972] ECO: cells added 307, resized 0, moved 0, removed 10, antenna diodes added 7, nets rerouted 657.
 
+.. image:: img/run24_final.png
+   :width: 100%
+
+Run 24's base revision after the hold fix, drawn by ``make layout-image``
+from its final database.
+
 The following table compares run 24 with release 1.1. Slacks are the worst
 of both modes at any corner, as the sign-off reports them.
 
@@ -156,8 +167,8 @@ shift, latency and four-state reset). Both revisions' views were written by
 matched the flat block (largest difference -27.0 ps on scan_out[7] at the
 fast corner, otherwise 2.24 ps).
 
-Release 1.2 is commit 1dd613f, which adds these views and the renewed
-``runs/signoff.csv``. ``signoff run --release`` on it, with run 24's build,
+The first release 1.2 candidate was commit 1dd613f, which adds these views
+and the renewed ``runs/signoff.csv``. ``signoff run --release`` on it, with run 24's build,
 took about 23 minutes for both revisions side by side at four cores each
 and ended::
 
@@ -210,11 +221,79 @@ and test enable met setup at the next edge with at least 3.330 ns
 (u_result_fifo/g_row[4].u_gate). scan_en still is not timed in a signed-off
 mode, and the probe did not read hold or the fast corner.
 
-7. Not Run
+7. Runs 26 and 27: The Release Rebuild
+======================================
+
+Run 26 is ``make signoff`` on a clean clone of commit 1dd613f from an empty
+build folder, eight threads (``NUM_CORES = 8``), from 09:57:05 to 13:26:29
+UTC (3 h 29 min). Each part's wall time, from the logs that
+``tools/timed_part.sh`` writes in ``build/signoff``:
+
+==========================  =========  ==================================================
+Part                        Wall time  Result
+==========================  =========  ==================================================
+eco-synth                   74 s       passed (the changed RTL's synthesis, beside flow)
+flow (``make final``)       6,769 s    passed
+views-base                  354 s      passed
+signoff-run-base            4,276 s    SIGNOFF FAIL: rebuilt
+own-base                    152 s      4 of 5 (check-final: utilization)
+eco-layout (``make eco``)   1,204 s    passed
+views-eco                   376 s      passed
+signoff-run-eco             4,126 s    SIGNOFF PASS
+own-eco                     89 s       4 of 4
+==========================  =========  ==================================================
+
+The base part (views, sign-off, own scripts) and the changed part (late
+change, views, sign-off, own scripts) ran side by side after the flow. In
+the flow, detailed routing took 3,336 s, placement 731 s, global routing
+316 s and the clock tree 221 s. The hold fix read -0.038 ns and added the
+same 2 cells as in run 24, and with its full reroute it ended 26 minutes
+after the first final report. The final netlist, DEF and SDC of both
+revisions were byte-identical to run 24's, so run 24's layout picture
+(``img/run24_final.png``) shows run 26 too. The late change again added
+307 cells and removed 10, with none resized or moved. The verdicts were::
+
+    SIGNOFF FAIL bedstraw_pde (not signed off): 30 passed; failed: rebuilt; not applicable: frozen, levels, faults
+    SIGNOFF PASS bedstraw_pde-eco: 32 passed; not applicable: levels, faults
+
+Power, setup and hold equalled run 24's (69.143 and 69.236 mW; +0.249 ns
+both; +0.061 and +0.051 ns). The base failed the rebuilt check on four of
+its six timing models::
+
+    fail views/base/bedstraw_pde_func_slow.lib: 2 entries differ from build/views/base/bedstraw_pde_func_slow.lib: bedstraw_pde/rst_core_n/timing/(its groups), bedstraw_pde/rst_core_n/timing/(its groups)
+
+rst_core_n has a setup check to clk_core and one to clk_fmt (and in shift
+mode rst_fmt_n two as well), and write_timing_model wrote them in the
+other order than in run 24's session, from a byte-identical database, SPEF
+and SDC. With each pin's timing groups sorted, every rebuilt model equalled
+the committed one. The changed revision's models came out in run 24's
+order. Commit 3c1d3cd makes ``make views`` write each run of timing groups
+sorted by related pin, timing type and text. The own scripts failed only
+on the kept outline's utilization, as in run 24 (``signoff/pending``).
+
+Run 27 rebuilt both revisions' views with that script on run 26's build:
+the LEF, SDCs and pin orders came out byte-identical to the committed ones,
+and each model equalled the committed model of run 24 with its groups
+sorted. Its model-against-flat
+comparison passed for both revisions. The rewritten models are
+committed in db81a03, the release 1.2 commit. ``signoff run --release`` on
+that commit, on run 26's build at six cores per revision side by side,
+ended::
+
+    SIGNOFF PASS bedstraw_pde: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS bedstraw_pde-eco: 32 passed; not applicable: levels, faults
+
+Both took 15 minutes (13:32 to 13:47 UTC). The rebuilt check passed 10 of
+10 items on each revision, and the record group passed against
+``runs/signoff.csv`` on both.
+
+8. Not Run
 ==========
 
-``make signoff`` has not yet run from an empty build folder on the release
-commit, so the changed revision's layout, the views and the sign-off have
-not been rebuilt so. Run 25 rebuilt only the base layout. The clock-tree power was judged at full activity before
+``make signoff`` has not run on a clean clone of the release commit db81a03
+from an empty build folder. Run 26 ran it on commit 1dd613f, whose flow,
+late change, sign-off configuration and own scripts equal db81a03's; the
+two commits differ in the view writer's group order, the committed models
+and documents. The clock-tree power was judged at full activity before
 routing, since the workload's activity exists only for a final netlist. The
 changed revision's clock tree carries the reroute of section 6.

@@ -82,6 +82,10 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 24   23_clock_gating.rst (base)          sign-off      +0.249     0          +0.061 (worst)   0         0    1.154 mm2     55,581 logic
 24   23_clock_gating.rst (changed)       sign-off      +0.249     0          +0.051 (worst)   0         0    1.158 mm2     55,744 logic
 25   23_clock_gating.rst                 final         \-         \-         \-               \-        \-   \-            same as 24
+26   23_clock_gating.rst (base)          sign-off      +0.249     0          +0.061 (worst)   0         0    1.154 mm2     55,581 logic
+26   23_clock_gating.rst (changed)       sign-off      +0.249     0          +0.051 (worst)   0         0    1.158 mm2     55,744 logic
+27   23_clock_gating.rst (base)          release       +0.249     0          +0.061 (worst)   0         0    1.154 mm2     55,581 logic
+27   23_clock_gating.rst (changed)       release       +0.249     0          +0.051 (worst)   0         0    1.158 mm2     55,744 logic
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and
@@ -91,7 +95,11 @@ add 838,625 um2. Placed utilization rose from 52.5 % (run 03) to 53.6 %
 
 Run 22 is release 1.1 on the layouts of runs 20 and 21, and ``make
 signoff`` from an empty build folder, which rebuilt both layouts byte for
-byte. Two records describe no layout run: ``views_model_check.rst`` holds
+byte. Run 26 is ``make signoff`` from an empty build folder on
+commit 1dd613f: it rebuilt both layouts of run 24 byte for byte, and its
+base sign-off failed only the rebuilt check, on the order of two timing
+groups in four models. Run 27 rewrote the views with sorted groups on run
+26's build and is release 1.2 (commit db81a03). Two records describe no layout run: ``views_model_check.rst`` holds
 the timing models against the flat block, and ``power_breakdown.rst`` splits
 run 20's workload power by group, unit, register and clock network level.
 
@@ -113,6 +121,11 @@ Detailed placement and setup repair (3_5)   298 s
 ``make signoff-early``                      43 s
 ``make timing``                             15 s
 ==========================================  ========
+
+A whole ``make signoff`` from an empty build folder took 3 h 29 min at
+eight threads in run 26 (flow 6,769 s, then the base's and the changed
+revision's parts side by side); ``23_clock_gating.rst``, section 7, times
+each part.
 
 Synthesis time follows the deorientation unit. An earlier version of it
 synthesized in 385 s, and one between spent more than 12 minutes in ABC on
