@@ -221,8 +221,11 @@ then tables against the chip's load a second time (section 7.6). The shift model
 pins. Test mode bypasses the reset synchronizers, so the reset pins' setup
 arcs change and rst_fmt_n gains one to clk_core. Every other arc of the
 shift models, the insertion delays of section 4 among them, agrees with the
-functional models within 0.3 ps on run 20's and run 21's databases, and
-were not compared so on run 24's.
+functional models within 0.3 ps on run 20's and run 21's databases. On
+release 1.2's committed models (run 24's databases) the 648 tables of each
+model outside the reset pins agree within 0.28 ps at the slow corner, 0.06
+ps at the typical and 0.04 ps at the fast one, in both revisions; that
+comparison was a script run once and not committed.
 
 write_timing_model lists VDD and VSS as plain input pins.
 ``tools/write_views.tcl`` writes them back as ``pg_pin`` groups
