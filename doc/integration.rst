@@ -341,9 +341,13 @@ SRAM's timing rests on that model.
 
 Both revisions' views were built from run 24's final databases. ``make
 views`` passed its 18 checks on each and the models matched the flat block
-(section 7.6). No clean ``make signoff`` has yet rebuilt run 24's layouts
-from an empty build folder. Release 1.1's views were rebuilt byte for byte
-by such a run (run 22). No view has
+(section 7.6). A clean ``make signoff`` of commit 1dd613f from an empty
+build folder (run 26) rebuilt both layouts byte for byte, and its views
+differed from the committed ones only in the order of two timing groups in
+four base models. The committed models of release 1.2 (commit db81a03) are
+written with sorted groups (run 27, section 7.2); no clean ``make signoff``
+of that commit has run. Release 1.1's views were rebuilt byte for byte by
+such a run (run 22). No view has
 been used at chip level: the abstract has not been placed, gridded or
 routed in a chip floorplan, and no chip netlist has been timed with the
 models.
