@@ -205,8 +205,10 @@ levels, and their new routes carry more capacitance::
     clknet_gated_spine_3_2    0.2104 -> 0.2607 pF
     clknet_gated_spine_4_2    0.2738 -> 0.3149 pF
 
-clkbuf_trunk_clk_core_3 feeds every column, so each sink gets its share;
-the gated spines add the rest to their own registers. The tree's cells are
+clkbuf_trunk_clk_core_3 lies above all 7,377 of them (a walk down the
+tree from its output, through buffers and clock gates, reached every one),
+so each gets its share; the gated spines add the rest to their own
+registers. The tree's cells are
 unchanged (the sign-off's frozen check passed), and the changed revision's
 sign-off timed these routes (setup +0.249 ns, hold +0.051 ns, port
 registers 0.122 ns from the mean). The late-change script keeps no clock
