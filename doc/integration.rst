@@ -345,8 +345,9 @@ views`` passed its 18 checks on each and the models matched the flat block
 build folder (run 26) rebuilt both layouts byte for byte, and its views
 differed from the committed ones only in the order of two timing groups in
 four base models. The committed models of release 1.2 (commit db81a03) are
-written with sorted groups (run 27, section 7.2); no clean ``make signoff``
-of that commit has run. Release 1.1's views were rebuilt byte for byte by
+written with sorted groups (run 27, section 7.2), and a clean ``make
+signoff`` of that commit from an empty build folder (run 28) rebuilt every
+committed view file of both revisions byte for byte. Release 1.1's views were rebuilt byte for byte by
 such a run (run 22). No view has
 been used at chip level: the abstract has not been placed, gridded or
 routed in a chip floorplan, and no chip netlist has been timed with the

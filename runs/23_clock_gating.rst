@@ -2,9 +2,9 @@
 .. 23_clock_gating.rst: clock-gated RTL, smaller tree buffers, hold fix
 .. ============================================================================
 
-=======================================================================
-Runs 23 to 27: Clock Gating, the Last Hold Fix and the Release Rebuild
-=======================================================================
+======================================================================
+Runs 23 to 28: Clock Gating, the Last Hold Fix and the Release Rebuild
+======================================================================
 
 1. Cause
 ========
@@ -289,13 +289,52 @@ Both took 15 minutes (13:32 to 13:47 UTC). The rebuilt check passed 10 of
 10 items on each revision, and the record group passed against
 ``runs/signoff.csv`` on both.
 
-8. Not Run
+8. Run 28: The Release Commit Rebuilt
+=====================================
+
+Run 28 is ``make signoff`` on a clean clone of the release commit db81a03
+from an empty build folder, eight threads, from 14:19:13 to 17:35:02 UTC
+(3 h 16 min). Each part's wall time:
+
+==========================  =========  ==================================================
+Part                        Wall time  Result
+==========================  =========  ==================================================
+eco-synth                   62 s       passed (the changed RTL's synthesis, beside flow)
+flow (``make final``)       6,178 s    passed
+views-base                  337 s      passed
+signoff-run-base            4,147 s    SIGNOFF PASS
+own-base                    138 s      4 of 5 (check-final: utilization)
+eco-layout (``make eco``)   1,197 s    passed
+views-eco                   345 s      passed
+signoff-run-eco             3,950 s    SIGNOFF PASS
+own-eco                     79 s       4 of 4
+==========================  =========  ==================================================
+
+In the flow (elapsed times from its stage logs), global placement took
+102 s, placement repair 372 s, detailed placement 114 s, the clock tree
+223 s, global routing 322 s and detailed routing 3,206 s. The hold fix
+again read -0.038 ns and added the same 2 hold buffers and 3 diodes; it
+ended at 15:59:19, 25 minutes after the first fill. The late change again
+added 307 cells and removed 10, with none resized or moved, 7 antenna
+diodes and 657 nets rerouted. Both revisions' final netlist, DEF and SDC
+were byte-identical to run 26's, and so to run 24's, and each of the 10
+committed view files of each revision equalled the file that the run wrote
+in ``build/views``. The verdicts were::
+
+    SIGNOFF PASS bedstraw_pde: 31 passed; not applicable: frozen, levels, faults
+    SIGNOFF PASS bedstraw_pde-eco: 32 passed; not applicable: levels, faults
+
+Power, setup and hold equalled run 24's: 69.143 and 69.236 mW; +0.249 ns
+on both; +0.061 ns (base, fast corner) and +0.051 ns (changed). The own
+scripts failed only on the kept outline's utilization (50.9 % against
+52 +- 1 %, ``signoff/pending``), so ``make signoff`` ended with exit
+status 2. Run 28 ran without ``--release`` and
+``--record``; the release run on db81a03 is run 27's.
+
+9. Not Run
 ==========
 
-``make signoff`` has not run on a clean clone of the release commit db81a03
-from an empty build folder. Run 26 ran it on commit 1dd613f, whose flow,
-late change, sign-off configuration and own scripts equal db81a03's; the
-two commits differ in the view writer's group order, the committed models
-and documents. The clock-tree power was judged at full activity before
-routing, since the workload's activity exists only for a final netlist. The
-changed revision's clock tree carries the reroute of section 6.
+The clock-tree power was judged at full activity before routing, since the
+workload's activity exists only for a final netlist. The changed revision's
+clock tree carries the reroute of section 6. scan_en's change between shift
+and capture is not timed in a signed-off mode (section 6 gives the probe).

@@ -86,6 +86,8 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 26   23_clock_gating.rst (changed)       sign-off      +0.249     0          +0.051 (worst)   0         0    1.158 mm2     55,744 logic
 27   23_clock_gating.rst (base)          release       +0.249     0          +0.061 (worst)   0         0    1.154 mm2     55,581 logic
 27   23_clock_gating.rst (changed)       release       +0.249     0          +0.051 (worst)   0         0    1.158 mm2     55,744 logic
+28   23_clock_gating.rst (base)          sign-off      +0.249     0          +0.061 (worst)   0         0    1.154 mm2     55,581 logic
+28   23_clock_gating.rst (changed)       sign-off      +0.249     0          +0.051 (worst)   0         0    1.158 mm2     55,744 logic
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and
@@ -99,7 +101,10 @@ byte. Run 26 is ``make signoff`` from an empty build folder on
 commit 1dd613f: it rebuilt both layouts of run 24 byte for byte, and its
 base sign-off failed only the rebuilt check, on the order of two timing
 groups in four models. Run 27 rewrote the views with sorted groups on run
-26's build and is release 1.2 (commit db81a03). Two records describe no layout run: ``views_model_check.rst`` holds
+26's build and is release 1.2 (commit db81a03). Run 28 is ``make signoff``
+from an empty build folder on db81a03: it rebuilt both layouts of run 24
+and both revisions' committed views byte for byte, and both revisions
+passed sign-off. Two records describe no layout run: ``views_model_check.rst`` holds
 the timing models against the flat block, and ``power_breakdown.rst`` splits
 run 20's workload power by group, unit, register and clock network level.
 
@@ -123,9 +128,9 @@ Detailed placement and setup repair (3_5)   298 s
 ==========================================  ========
 
 A whole ``make signoff`` from an empty build folder took 3 h 29 min at
-eight threads in run 26 (flow 6,769 s, then the base's and the changed
-revision's parts side by side); ``23_clock_gating.rst``, section 7, times
-each part.
+eight threads in run 26 and 3 h 16 min in run 28 (flow 6,769 s and
+6,178 s, then the base's and the changed revision's parts side by side);
+``23_clock_gating.rst``, sections 7 and 8, times each part.
 
 Synthesis time follows the deorientation unit. An earlier version of it
 synthesized in 385 s, and one between spent more than 12 minutes in ABC on
