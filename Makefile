@@ -178,7 +178,7 @@ unit:
 # Gate-level reset and scan simulations
 # ============================================================================
 
-.PHONY: reset4 scan-shift scan-shift-case
+.PHONY: reset4 scan-shift scan-shift-case scan-enable scan-enable-case
 
 # Four-state reset simulation in Icarus. Icarus 13 rejects the RTL's keyed
 # assignment patterns and unpacked array parameters, so the synthesized
@@ -235,6 +235,47 @@ scan-shift-case:
 	python3 tests/scan/scan_case.py $(SCAN_CASE) $(if $(filter 1,$(SCAN_BROKEN)),--broken)
 	$(MAKE) --no-print-directory scan-shift SCAN_TOP=bpde_scan_case SCAN_BUILD=$(SCAN_CASE)/sim \
 	  SCAN_NETLIST=$(SCAN_CASE)/scan_case.v SCAN_CHAINS=$(SCAN_CASE)/scan_case.chains
+
+# ----------------------------------------------------------------------------
+# Scan enable from shift to capture
+# ----------------------------------------------------------------------------
+
+# The shift constraints with scan_en free, on the netlist and parasitics that
+# 'make views' wrote, one corner a session
+SCAN_ENABLE_VIEWS       ?= $(CURDIR)/build/views/base
+SCAN_ENABLE_BUILD       ?= $(CURDIR)/build/scan-enable/base
+SCAN_ENABLE_CORNERS     ?= slow fast
+SCAN_ENABLE_THREADS     ?= 2
+SCAN_ENABLE_INPUT_DELAY ?=
+
+scan-enable:
+	mkdir -p $(SCAN_ENABLE_BUILD)
+	status=0; \
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+	  log=$(SCAN_ENABLE_BUILD)/$$corner.log; \
+	  SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_NETLIST=$(SCAN_ENABLE_VIEWS)/$(DESIGN).v \
+	  SCAN_ENABLE_SPEF=$(SCAN_ENABLE_VIEWS)/$(DESIGN)_$$corner.spef SCAN_ENABLE_REPORT=$(SCAN_ENABLE_BUILD)/$$corner.rpt \
+	  SCAN_ENABLE_INPUT_DELAY=$(SCAN_ENABLE_INPUT_DELAY) PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+	  $(OPENROAD) -exit -no_init -no_splash -threads $(SCAN_ENABLE_THREADS) tools/check_scan_enable.tcl \
+	    > $$log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|      )' $$log; \
+	  grep -Eq '^PASS  scan_enable  ' $$log || { status=1; grep -Eq '^FAIL  ' $$log || tail -20 $$log; }; \
+	done; \
+	test $$status -eq 0
+
+# The check with scan_en launched 36 ns after the clock edge instead of 16 ns,
+# at the slow corner. Setup must fail.
+SCAN_ENABLE_CASE = $(CURDIR)/build/scan-enable-case
+
+scan-enable-case:
+	mkdir -p $(SCAN_ENABLE_CASE)
+	$(MAKE) --no-print-directory scan-enable SCAN_ENABLE_BUILD=$(SCAN_ENABLE_CASE) SCAN_ENABLE_CORNERS=slow \
+	  SCAN_ENABLE_INPUT_DELAY=36 > $(SCAN_ENABLE_CASE)/check.log 2>&1; \
+	  status=$$?; cat $(SCAN_ENABLE_CASE)/check.log; \
+	if [ $$status -eq 0 ]; then echo "scan-enable-case: the late launch passed"; exit 1; fi; \
+	grep -q "^FAIL  setup        slow  clk_core  slack -" $(SCAN_ENABLE_CASE)/check.log \
+	  || { echo "scan-enable-case: the check failed, but not on setup"; exit 1; }
+	@echo "scan-enable-case: the late launch fails setup, as it must"
 
 # ============================================================================
 # Reference model and error bounds
@@ -294,7 +335,7 @@ signoff-function:
 # base flow. After the base's final database, the base's sign-off and the
 # changed revision's layout and sign-off run side by side, each with its log
 # in build/signoff. Both run even when the other fails.
-SIGNOFF_OWN = check-final clock-leaf scan-shift reset4 latency
+SIGNOFF_OWN = check-final clock-leaf scan-shift scan-enable reset4 latency
 SIGNOFF_LOG = $(CURDIR)/build/signoff
 
 .PHONY: signoff signoff-base signoff-run signoff-own check-final clock-leaf clock-report power-sources
@@ -330,9 +371,9 @@ signoff-own:
 	LOG_DIR=build/signoff/own tools/run_ci.sh $(SIGNOFF_OWN)
 
 # Changed revision, laid out on the base's final database
-SIGNOFF_ECO_OWN = check-frozen eco-scan-shift eco-reset4 eco-latency
+SIGNOFF_ECO_OWN = check-frozen eco-scan-shift eco-scan-enable eco-reset4 eco-latency
 
-.PHONY: eco-signoff eco-signoff-run eco-signoff-own eco-scan-shift eco-reset4 eco-latency
+.PHONY: eco-signoff eco-signoff-run eco-signoff-own eco-scan-shift eco-scan-enable eco-reset4 eco-latency
 
 eco-signoff:
 	$(PART) eco-layout $(MAKE) --no-print-directory eco; layout=$$?; \
@@ -349,6 +390,12 @@ eco-signoff-own:
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift FLOW_VARIANT=eco SCAN_BUILD=$(CURDIR)/build/scan-eco
+
+SCAN_ENABLE_ECO_VIEWS ?= $(CURDIR)/build/views/eco
+
+eco-scan-enable:
+	$(MAKE) --no-print-directory scan-enable SCAN_ENABLE_VIEWS=$(SCAN_ENABLE_ECO_VIEWS) \
+	  SCAN_ENABLE_BUILD=$(CURDIR)/build/scan-enable/eco
 
 # The four-state reset simulation on the changed RTL's synthesized netlist,
 # and the latency bench on the changed RTL

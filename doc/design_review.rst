@@ -182,9 +182,152 @@ P8    low       The plan said that a reset clears the       Section 13.2 states 
 P9    low       Section 12.5 still spoke of groups that     Section 12.5 is updated. The outline  Floorplan check; sign-off utilization and
                 load once per pixel, and the unit sizes     is kept and the new utilization is    die area
                 and utilization came from the frozen RTL.   stated from the first layout.
-P10   low       scan_en is held constant in both signed-    None. This holds for the 66 gates of  Not covered by the sign-off. A probe on run
-                off modes, so its path to the clock gates'  release 1.1 as well, and is listed    24's base at the slow corner, case analysis
-                test enables at the change from shift to    as not checked in Bedstraw-PDE        lifted: latest arrival at a scan or test
-                capture is never timed.                     Verification.                         enable 5.356 ns (clock-gating run record,
-                                                                                                  section 6)
+P10   low       scan_en is held constant in both signed-    Release 1.3: the specification,       make scan-enable and make eco-scan-enable
+                off modes, so its path to the clock gates'  section 11, states the rule for the   in make signoff (Bedstraw-PDE Verification,
+                test enables at the change from shift to    change, and an own script times it    section 3.3). Before release 1.3 only a
+                capture is never timed.                     at the slow and fast corners in both  probe read it.
+                                                            revisions.
+====  ========  ==========================================  ====================================  ===========================================
+
+5. Outline of release 1.3
+=========================
+
+The outline derived again for the clock-gated design (specification section
+12.1) was reviewed as a change of the architecture, from the requirements and
+the changed specification alone. The reviewer worked each case with numbers
+from the specification and the kit's LEF and Liberty files, using estimated
+cell areas, and did not read the flow scripts or layouts. The findings, their
+fixes and the test or run that covers each are listed in the following table.
+
+====  ========  ==========================================  ====================================  ===========================================
+No.   Severity  Failing case                                Fix                                   Covered by
+====  ========  ==========================================  ====================================  ===========================================
+O1    low       Channel routing. Metal3 and Metal5 give     None. The demand follows the data     Global route overflow at placement;
+                2.38 tracks/um each (0.42 um pitch, kit     flow, not the channel height, and     detailed route DRC count
+                LEF), and Metal2 and Metal4 give 2.08       the mean cell density of the open
+                tracks/um (0.48 um). The 631.84 um channel  core area rises only from 36.4 % to
+                holds 3,009 horizontal tracks, 72 fewer     37.3 %.
+                than the 646.96 um channel (3,081). Each
+                slice reads its 64-bit word at its own pin
+                edge, so the 576-bit word never crosses
+                the channel. Along it run at most 144
+                element bits, 189 window-sum bits and
+                about 50 control and scan wires, 13 % of
+                the tracks, and even all 576 bits at one
+                cut would take 19 %. The 8,653 vertical
+                tracks per layer and the 148 wires to and
+                from the north slices are unchanged.
+O2    low       Deorientation unit. At the design's mean    None. The regions are found from the  Floorplan check of regions against macros
+                of 17.7 um2 per logic cell (1.033 mm2 over  placed macros and the band between    and rows; placement density map; global
+                58,202 cells, an estimate) the unit takes   the slice strips (floorplan script),  route overflow at placement
+                0.434 mm2 and a slice 0.018 mm2, a strip    so they follow the new rows. Run
+                44.6 um high at 52 % along its 784.48 um    29's placement holds the units in
+                macro. The band between the two strips      order (floorplan check) at 52.1 %.
+                shrinks from 553.4 to 538.3 um. At 52 %
+                the unit needs 1,551 um of channel length
+                (1,509 um before). A region of unchanged
+                length rises from 52.0 % to 53.5 %, and
+                all logic outside the slices needs 75 % of
+                the band's length (73 % before). Section
+                12.2 gives neither the region's bounds nor
+                its density.
+O3    low       Pins. The west edge has 95 pins (clk_core,  Section 12.3 now gives the pitch      Floorplan check of pin sides and layers;
+                two resets, in_valid, in_ready, 72          (4.20 um, alternate pins on Metal3    sign-off port budgets
+                in_data, test_mode, scan_en, 8 scan_in, 8   and Metal5) and the centring on the
+                scan_out) and the east edge 71 (clk_fmt,    channel's centre line.
+                out_valid, out_ready, 68 out_data). On the
+                horizontal layers (Metal3, Metal5, 0.42 um
+                tracks) at two tracks per pin they need
+                79.8 and 59.6 um, and at one pin per row
+                (3.78 um) 359.1 and 268.4 um. The channel
+                is 631.84 um, so any pitch up to 6.65 um
+                (west) and 8.90 um (east) fits. Section
+                12.3 states neither the pitch nor the
+                layers.
+O4    low       Power grid. The width is unchanged, so the  Section 12.4 now gives the strap      Sign-off IR drop and power grid check
+                TopMetal1 straps (2.20 um at 75.60 um)      offset (13.60 um) and count. The
+                stay 54 or 55 per net, depending on an      feed points of the sign-off's IR
+                offset that section 12.4 does not give.     analysis were written again from run
+                The straps shorten from 884.52 to 869.40    29's floorplan and did not change.
+                um. With 58 mA (69.14 mW at 1.20 V) shared
+                by 55 straps and 9.5 mohm/um (0.021 ohm/sq
+                over 2.20 um), a strap fed at one end
+                drops 4.35 mV (4.42 mV before), and one
+                fed by TopMetal2 straps at 180 um pitch at
+                most 0.19 mV, against 32.4 mV (3 % of 1.08
+                V). The 869.40 um core still holds 4 or 5
+                TopMetal2 straps at 180 um, as 884.52 um
+                did, so the feed points still fall on the
+                block.
+O5    low       Clock trunks. Macro columns lie at core x   None for the outline. The 700 um      Sign-off clock skew, slew, and setup and
+                = 467.76, 1,272.24, 2,076.72, 2,881.20 and  rule is the trunk's. Spine segments   hold in both modes
+                3,685.68 um (south) and 1,347.76,           are held by the clock slew limit,
+                2,152.24, 2,956.72 and 3,761.20 um          which the sign-off checks.
+                (north). The clk_core trunk runs 2,087 to
+                2,162 um from the west pin to the hub and
+                needs three sg13g2_buf_16, and the spines
+                run 1,609 and 1,684 um, all as before,
+                because the width is unchanged. Only the
+                drop from the centre line to the pin-edge
+                rows shortens, from 323.48 to 315.92 um,
+                which still takes three 100 um leaf
+                stages. The clk_fmt trunk moves with the
+                centre line to core y = 464.70 um and
+                keeps its 30 um offset.
+O6    medium    Capture flops. With 230 rows the pin-edge   None for the outline. The flow moves  Floorplan check of capture-flop rows; sign-
+                rows are row 32 (y = 120.96 um, R0) and     each flop to the row beside its pin   off capacitance on the SRAM outputs
+                row 197 (y = 744.66 um, MX), each 2.18 um   and legalization settles the rest in
+                from its macro, so the parity rule holds    the next rows (576 flops, run 29).
+                (229 rows would make row 196 the north      Section 12.2 now says so.
+                pin-edge row, in R0). A slice's 64 capture
+                flops are sg13g2_sdfrbpq_1, 16.80 um wide
+                (kit LEF), and need 1,075.2 um, while the
+                row beside a macro is 784.48 um long and
+                holds 46. Then 18 per macro (162 in all)
+                cannot sit in the row beside their pin,
+                and the hold buffers on the SRAM inputs
+                compete for the same row.
+O7    medium    Hold buffers. The last layout's 1,241 hold  None. Section 12.2 judges 52 % at     Sign-off utilization on the routed
+                buffers take 9,010 um2 as sg13g2_buf_1 or   placement, with scan flops and        database; floorplan check utilization at
+                20,270 um2 as sg13g2_dlygate4sd3_1, 0.25    repair buffers in. Clock, hold and    placement; sign-off hold in both modes
+                to 0.56 % of the 3.611 mm2 core, against    route repair cells are reported per
+                1.739 mm2 free at 51.8 %, so there is       run in the run records.
+                room. The utilization then passes 52 %,
+                though. The leaves of the 3,125 gated
+                flops of section 13.2 alone add at least
+                391 sg13g2_buf_8 (9,220 um2), so the
+                routed design reaches at least 52.3 %,
+                where the old outline gave 51.4 %.
+O8    low       Late change. About 310 cells at 17.7 um2    None. The outline and the leaf leave  ECO sign-off of the changed revision
+                take 5,500 um2. In the solver's band at     room for the change.                  (timing, hold, fanout); ECO instance count
+                53.5 % a circle of 61 um radius round                                             against 400
+                u_solver/surface_2 holds that much free
+                area (60 um before). The 310 cells leave
+                90 of the 400 instances for sizing and
+                hold repair. The three flops join
+                clkbuf_late_change, which keeps five spare
+                sinks under the fanout limit of 8. The
+                changed revision's area gives 229.97 rows,
+                so a height derived again would still be
+                230 rows.
+O9    high      Locked outline. The requirements add the    The locked die-area band moved with   Sign-off die area and outline against the
+                outline to the locked limits at RTL         the outline to 3.60 to 3.70 mm2, and  locked limits; LEF abstract compare at
+                freeze, and the LEF abstract goes to the    the integration notes give the chip   hand-off
+                chip team, whose neighbours abut the north  team the new outline and pin
+                and south edges. The die goes from          positions.
+                4,173.60 x 892.08 to 4,173.60 x 876.96 um
+                (63,100 um2 less) after freeze, and every
+                west and east pin moves 7.56 um south. If
+                the locked outline is still 892.08 um
+                high, the sign-off outline check fails in
+                both revisions and the chip floorplan no
+                longer fits.
+O10   low       Pin-edge halo. Section 12.2 gives a 5 um    Section 12.2 now gives the 5 um halo  Floorplan check of keep-outs; sign-off DRC
+                halo to every macro side that faces open    to the east and west macro sides      (NW.b1, NBL.c, NBL.d)
+                rows, yet puts the first full row 2.18 um   only, and the pin-edge rows their
+                from the pin edge and the capture flops in  2.18 um.
+                it. A 5 um halo on the pin edges would cut
+                rows 32 and 197 and leave row 33 (MX, 5.96
+                um away, n-well half toward the macro) as
+                the first row.
 ====  ========  ==========================================  ====================================  ===========================================

@@ -654,44 +654,59 @@ holds both at 1, runs both clocks at 25 MHz and bypasses every reset
 synchronizer, so that the reset pins act directly. Clock gates are forced on
 by scan_en. The eight scan chains are described in section 12.
 
+Between shift and capture, scan_en changes while both clocks run at the
+shift period of 40 ns, with test_mode high. Its change is launched 16 ns
+(40 % of the period, the test pins' budget) after a rising edge of clk_core,
+counted from the clock's mean arrival at the registers as every port budget
+is, and must reach every scan enable and clock gate test enable of the
+clk_core registers before the next rising edge, with the shift mode's setup
+uncertainty. Hold is checked at the launching edge with no input delay and
+the hold uncertainty. The clk_fmt registers are held to the same rule against
+clk_fmt's edges. ``make scan-enable`` checks this at the slow and fast
+corners.
+
 12. Physical design
 ===================
 
 12.1 Outline and macros
 -----------------------
 
-The die is 4,173.60 x 892.08 um (3.723 mm2), an aspect ratio of 4.68 to 1.
+The die is 4,173.60 x 876.96 um (3.660 mm2), an aspect ratio of 4.76 to 1.
 The core keeps 10.08 um from the east and west edges and 3.78 um from the
 north and south edges. It is sized for 52 % utilization, counted as standard
-cells and macros over the core area, from the placed cell area at RTL freeze
-(run 13, with scan flops and placement repair), as derived in the following
-table.
+cells and macros over the core area, from the placed cell area of the
+clock-gated design (run 24, with scan flops and placement repair), as
+derived in the following table.
 
 ==========================  ==========================================  ==================
 Item                        Derivation                                  Size
 ==========================  ==========================================  ==================
 SRAM                        RM_IHPSG13_1P_256x64_c2_bm_bist             784.48 x 118.78 um
 Macros                      9 SRAMs                                     0.839 mm2
-Placed standard cells       run 13, at placement                        1.072 mm2
-Core area                   (1.072 + 0.839) mm2 / 0.52                  3.674 mm2
-Core height                 234 rows of 3.78 um                         884.52 um
-Core width                  core area over height, rounded up to        4,153.44 um
-                            8,653 sites of 0.48 um
-Channel                     core height less two macro rows             646.96 um
+Placed standard cells       run 24, at placement                        1.033 mm2
+Core area                   (1.033 + 0.839) mm2 / 0.52                  3.599 mm2
+Core width                  kept from release 1.1, 8,653 sites of       4,153.44 um
+                            0.48 um
+Core height                 core area over width is 229.3 rows, taken   869.40 um
+                            as 230 rows of 3.78 um
+Utilization                 (1.033 + 0.839) mm2 / 3.611 mm2             51.8 %
+Channel                     core height less two macro rows             631.84 um
 South row                   5 macros and 4 gaps of 20 um                4,002.40 um
 ==========================  ==========================================  ==================
 
-Release 1.2 keeps this outline with its macros, pins and power grid. Its
-clock-gated RTL lost the hold multiplexers of 3,125 flops, so the placed
-cells take 1,032,992 um2 and the utilization at placement is 50.9 % (run
-24), below the 52 % target. The outline was not derived again, and the miss
-stays open.
-
-The extra area over the first outline (4,063.20 x 892.08 um) is taken in
-width. The height stays that of the two macro rows and the channel, so the
-pins keep their place on the channel's centre line and the rows keep their
-orientation against the macros' pin edges, where the wells of the nearest
-standard cells and of the macro are clear of each other (section 12.2).
+Releases 1.1 and 1.2 had a core of 4,153.44 x 884.52 um (234 rows), sized
+from the placed cell area at RTL freeze (run 13, 1.072 mm2). The clock-gated
+RTL of release 1.2 lost the hold multiplexers of 3,125 flops, and its
+placed cells take 1.033 mm2, so that outline gave 50.9 % at placement (run
+24). The new outline takes four rows (62,800 um2) out of the channel's
+height. Taken out of the width instead, the area would leave about 34 um of
+core at each end of the south macro row, beside the west pins and the front
+end. Taken out of the height, the macro rows, their gaps and keep-outs stay
+as they are, the pins keep their place on the channel's centre line, and the
+aspect ratio moves from 4.68 toward 5 to 1. The row count must be even,
+because an odd count turns the rows beside the north macros' pin edges
+(section 12.2), so 229.3 rows become 230 rather than 228, which would give
+52.3 %. Run 29 placed the design on this outline at 52.1 %.
 
 Five macros sit flush with the south core edge, mirrored (MX) so that their
 pins face north, and four sit flush with the north edge in R0, pins facing
@@ -710,14 +725,15 @@ deorientation unit the middle of the channel, the solver and divider east of
 it, and the result FIFO and output port the east end. The configuration
 registers that only the solver reads are placed beside the solver. The
 target utilization is 52 %, counted as standard cells and macros over the
-core area, at placement with scan flops and repair buffers in. Each flop that an SRAM
-output drives alone is placed in the row beside that output pin, so that no
-SRAM output wire approaches the macro's 64 fF output limit. The height of
-the core is set from the placed cell area, so it is derived again when the
-RTL changes the area. After detailed routing the design is extracted and
-repaired once more for capacitance, setup and hold, and then routed again,
-because the estimates before routing missed the clock skew between gated
-register groups by up to 0.24 ns. The final database is then extracted
+core area, at placement with scan flops and repair buffers in. Each flop
+that an SRAM output drives alone is moved to the row beside that output pin,
+and legalization settles the flops that the row cannot hold in the next
+rows, so that no SRAM output wire approaches the macro's 64 fF output
+limit. The height of the core is set from the placed cell area, so it is
+derived again when the RTL changes the area. After detailed routing the
+design is extracted and repaired once more for capacitance, setup and hold,
+and then routed again, because the estimates before routing miss part of the
+clock skew between register groups (section 12.5). The final database is then extracted
 again and repaired for hold alone with a margin of 0.05 ns at the sign-off's
 capacitance scale, and routed once more (``make hold-fix``).
 
@@ -725,9 +741,9 @@ Each SRAM draws its n-well up to its outline on every side and 0.225 um past
 its pin edge, and a standard cell's n-well reaches 0.24 um past the cell's
 east and west edges. A cell that abuts a macro's east or west side therefore
 leaves 0.18 um of p-well between the two wells (run 13), where NW.b1 asks
-for 1.8 um, NBL.d for 2.2 um and NBL.c for 3.2 um. Every macro side that
-faces open rows gets a halo of 5 um, and the rows are cut at the halo, so no
-cell or filler comes nearer. Along the pin edges the first full row lies
+for 1.8 um, NBL.d for 2.2 um and NBL.c for 3.2 um. Every east or west macro
+side that faces open rows gets a halo of 5 um, and the rows are cut at the
+halo, so no cell or filler comes nearer. Along the pin edges the first full row lies
 2.18 um from the macro and turns its p-well half to it (R0 above the south
 row, MX below the north row), which leaves 3.7 um between the wells. The
 floorplan script stops when a change of core height would flip those rows.
@@ -737,14 +753,18 @@ floorplan script stops when a change of core height would flip those rows.
 
 The input link, ``clk_core``, both resets and the test pins are on the west
 edge, and the output link and ``clk_fmt`` on the east edge, in the orders
-given by ``flow/pins.tcl``. The north and south edges carry no pins. Signals
-route on Metal2 to Metal5.
+given by ``flow/pins.tcl``. The pins of an edge are centred on the
+channel's centre line at a pitch of 4.20 um, alternately on Metal3 and
+Metal5. The north and south edges carry no pins. Signals route on Metal2 to
+Metal5.
 
 12.4 Power grid
 ---------------
 
 The standard-cell rows get Metal1 rails under vertical TopMetal1 straps
-2.20 um wide at a pitch of 75.60 um, which are the block's supply pins. Each
+2.20 um wide at a pitch of 75.60 um, which are the block's supply pins. The
+first VSS strap is centred 13.60 um from the core's west edge, and VDD and
+VSS straps alternate 37.80 um apart, 55 of each. Each
 SRAM's supply pins (VDD! and VDDARRAY!, joined to VDD, and VSS!) run upright
 on Metal4 and are crossed by horizontal Metal5 straps 2.00 um wide at a pitch
 of 12.00 um, which connect up to the TopMetal1 straps. No ring is built, and
@@ -770,10 +790,18 @@ leaf (the library's fanout limit) and a buffer at least every 100 um. ``clk_fmt`
 trunk of its own from the middle of the east edge, 30 um north of the
 ``clk_core`` trunk.
 
-After the tree is built, ``flow/cts.tcl`` balances it. Every tap, split and
+After the tree is built, ``flow/cts.tcl`` first splits the loads of any
+clock net that drives more than eight, which happens where the tree builder
+leaves a short branch point unbuffered, among sg13g2_buf_8 by position. It
+then balances the tree. Every tap, split and
 gate below which the flops arrive earlier than the mean that 95 % of the
 flops reach is brought to that mean with delay buffers ahead of it, in
-rounds at the slow corner. Each SRAM clock pin is brought 0.25 ns ahead of
+rounds at the slow corner, with the clock wires estimated at 0.65 ohm/um.
+The platform's clock wire estimate of 2.49 ohm/um suits the leaves, but the
+trunk and spine nets extracted at 0.55 to 0.74 ohm/um in run 24, so a tree
+balanced with it had the columns near the hub arrive up to 0.3 ns after the
+outer ones once routed, and the means of the register groups spread over
+0.60 ns at global routing. Each SRAM clock pin is brought 0.25 ns ahead of
 the earliest flop that launches to it, because the SRAM's hold time is near
 1 ns at the slow corner. A register on a port path that lies more than
 0.15 ns from its clock's mean is moved toward it, and a clock pin over

@@ -202,6 +202,43 @@ Clock tree             the same                    8 of 8      46 s
 The bench does not check that the listed first and last flops are the ones
 at scan_in and scan_out, and the capture cycle is not simulated.
 
+3.3 Scan enable at the change to capture
+----------------------------------------
+
+``make scan-enable`` (``make eco-scan-enable`` for the changed revision)
+times scan_en's change from shift to capture, by the rule of the
+specification, section 11, on the netlist and parasitics that ``make
+views`` wrote, in one session at the slow corner and one at the fast. It
+reads the shift constraints with the case analysis on scan_en removed,
+launches scan_en 16 ns after each clock's mean arrival for setup and at that
+arrival for hold, and checks every scan enable and clock gate test enable
+against the next rising edge of its own clock. A launch from the other clock
+is cut at each domain's endpoints, where the shift constraints would
+otherwise bound it as a crossing of 7 ns. The check fails if any endpoint has
+no timed path from scan_en, any slack is negative or a file is missing.
+``make scan-enable-case`` launches scan_en at 36 ns and must fail on setup,
+and it does (slack -3.524 ns at the slow corner on run 24's base). A copy of
+run 24's netlist with one flop's scan enable tied high failed as having an
+endpoint without a timed path.
+
+The results on run 24's views are given in the following table, in ns.
+Endpoints are the 7,368 clk_core flops (7,371 in the changed revision) and
+111 clock gates, and the 95 clk_fmt flops.
+
+========  ======  ========  =============  ============
+Layout    Corner  Clock     Setup slack    Hold slack
+========  ======  ========  =============  ============
+base      slow    clk_core  16.476         0.688
+base      slow    clk_fmt   17.946         2.443
+base      fast    clk_core  20.406         0.256
+base      fast    clk_fmt   20.926         0.932
+changed   slow    clk_core  16.465         0.656
+changed   fast    clk_core  20.401         0.234
+========  ======  ========  =============  ============
+
+The tightest setup is at the result FIFO's row gates and the tightest hold at
+the transport's broadcast registers, on a late gated spine.
+
 4. Mutants
 ==========
 
@@ -513,10 +550,8 @@ Simulation never shows a synchronizer taking its third edge, so the benches
 allow that edge in the reset timing but never see it. The scan bench does not
 simulate a capture cycle, and Verilator reads an unknown on the scan path as
 0. No ATPG or fault simulation has been run. Both signed-off modes hold
-``scan_en`` constant, so its paths to the test enables of the clock gates at
-the change from shift to capture are not timed. A probe outside the sign-off
-read only their setup at the slow corner on run 24's base (Bedstraw-PDE
-Integration Notes, section 6).
+``scan_en`` constant, and its change from shift to capture is timed by the
+project's own check (section 3.3), not by the sign-off command.
 
 The changed revision's layout (run 21) passed its release run, with
 gate-level simulation and equivalence against the changed RTL's own

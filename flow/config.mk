@@ -54,22 +54,22 @@ export ABC_CLOCK_PERIOD_IN_PS = 7040
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline at RTL freeze (specification section 12.1)
-#   placed standard cells     1,071,617 um2 (run 13, scan flops and
+# Outline of the clock-gated design (specification section 12.1)
+#   placed standard cells     1,032,992 um2 (run 24, scan flops and
 #                             placement repair included)
 #   macros                    9 x 784.48 x 118.78 um     =   838,625 um2
-#   core at 52 %              (1,071,617 + 838,625) / 0.52 = 3,673,542 um2
-#   core height               234 rows of 3.78 um        =    884.52 um
-#   core width                3,673,542 / 884.52, rounded up to
-#                             8653 sites of 0.48 um      =   4153.44 um
+#   core at 52 %              (1,032,992 + 838,625) / 0.52 = 3,599,263 um2
+#   core width                kept from release 1.1      =   4153.44 um
+#   core height               3,599,263 / 4153.44 = 229.3 rows, taken
+#                             as 230 rows of 3.78 um     =    869.40 um
 #   die                       core + 10.08 um (x), 3.78 um (y) each side
-#                                                        = 4173.60 x 892.08 um
-#                                                        = 3,723,186 um2, 4.68:1
-# The height stays that of two macro rows and the channel, so the rows keep
-# their orientation against the macros' pin edges, and the added area goes
-# into the channel's length.
+#                                                        = 4173.60 x 876.96 um
+#                                                        = 3,660,080 um2, 4.76:1
+# The area is taken out of the channel's height. The macro rows, their gaps
+# and keep-outs stay as they are, and the row count stays even, since an odd
+# count flips the rows beside the north macros' pin edges (FLW-0902).
 CORE_WIDTH    = 4153.44
-CORE_HEIGHT  ?= 884.52
+CORE_HEIGHT  ?= 869.40
 CORE_MARGIN_X = 10.08
 CORE_MARGIN_Y = 3.78
 

@@ -208,6 +208,72 @@ proc balance_sram_clocks {} {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Wide branch points
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves a branch point unbuffered where its segment is
+# shorter than the buffer distance, and the net above it then drives up to 16
+# buffers (run 29). Such a net's loads are split by position among new
+# sg13g2_buf_8, at most eight each, before the tree is balanced.
+set fanout_limit 8
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [sink_count $net] > $fanout_limit} {
+    lappend wide_nets $net
+  }
+}
+
+# The resizer inserts the buffers, so that the timer follows the edits
+set dbu [$block getDbUnitsPerMicron]
+set split_count 0
+foreach net $wide_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+  }
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set loads [lsort -integer -index $axis $loads]
+  set groups [expr {([llength $loads] + $fanout_limit - 1) / $fanout_limit}]
+  set size   [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set pins {}
+    foreach load $group {
+      set iterm [lindex $load 2]
+      lappend pins [get_pins [string map {[ \[ ] \]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    }
+    set x [expr {[mean_of [lmap load $group {lindex $load 0}]] / $dbu}]
+    set y [expr {[mean_of [lmap load $group {lindex $load 1}]] / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name clkbuf_fanout_$split_count -net_name clknet_fanout_$split_count
+    [[lindex $group 0 2] getNet] setSigType CLOCK
+    incr split_count
+  }
+}
+utl::info FLW 943 "Clock nets over the fanout limit after the tree builder: [llength $wide_nets], split by $split_count buffers."
+
+# ----------------------------------------------------------------------------
+# Clock wire estimate
+# ----------------------------------------------------------------------------
+
+# The platform's clock wire resistance of 2.49 ohm/um made each trunk and
+# spine stage read up to 0.11 ns late at the slow corner. Run 24's extraction
+# gave those nets, 700 to 800 um long, 0.55 to 0.74 ohm/um at about the
+# estimated capacitance, so the columns near the hub, delayed to match the
+# outer ones, arrived about 0.3 ns after them once routed. The tree is
+# balanced and repaired at 0.65 ohm/um. The slew check keeps the platform
+# value.
+proc set_tree_wire_rc {} {
+  set_wire_rc -clock -resistance 6.5E-04 -capacitance 1.44812E-04
+}
+set_tree_wire_rc
+
 set_propagated_clock [all_clocks]
 balance_tree clk_core
 balance_tree clk_fmt
@@ -315,44 +381,6 @@ foreach entry $late_registers {
 }
 
 # ----------------------------------------------------------------------------
-# Clock pin slew
-# ----------------------------------------------------------------------------
-
-# The tree builder hangs a few sinks on branch nets a millimetre long, whose
-# wire gave them up to 0.35 ns of clock slew (run 15). Each clock pin over
-# 0.12 ns at the slow corner gets a buffer of its own beside it, so that the
-# typical corner stays under the specification's 0.15 ns after extraction.
-# The timer does not follow database edits to pins inside a module until
-# told that the netlist changed, and the SDC is read again below.
-estimate_parasitics -placement
-set slew_buffer [[ord::get_db] findMaster sg13g2_buf_4]
-set slow_pins {}
-foreach pin [get_pins [all_registers -clock_pins]] {
-  if {[get_property $pin slew_max] > 0.12} {
-    lappend slow_pins [sta::sta_to_db_pin $pin]
-  }
-}
-
-set index 0
-foreach iterm $slow_pins {
-  set parent_net [$iterm getNet]
-  set net [odb::dbNet_create $block clknet_slew_$index]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block $slew_buffer clkbuf_slew_$index]
-  set pin_box [$iterm getBBox]
-  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $parent_net
-  [$buffer findITerm X] connect $net
-  $iterm disconnect
-  $iterm connect $net
-  incr index
-}
-global_connect
-sta::network_changed
-utl::info FLW 942 "Clock pins over 0.12 ns slew: $index, each now on a buffer of its own."
-
-# ----------------------------------------------------------------------------
 # Late change leaf
 # ----------------------------------------------------------------------------
 
@@ -361,7 +389,9 @@ utl::info FLW 942 "Clock pins over 0.12 ns slew: $index, each now on a buffer of
 # so the branch register and its two nearest neighbours on the same leaf move
 # to a leaf of their own, driven from the same parent, which leaves five
 # spare sinks. The tree builder's dummy loads (clkload) stay where they are,
-# since the late change's check counts flops only.
+# since the late change's check counts flops only. The leaf is made before
+# the slew repair, which would otherwise give the branch register a buffer
+# of its own and leave it no neighbours (run 29).
 set anchor     [$block findInst {u_solver/surface_2$_DFFE_PP_}]
 set leaf_net   [[$anchor findITerm CLK] getNet]
 set leaf_pin   [net_driver $leaf_net]
@@ -400,12 +430,50 @@ sta::network_changed
 utl::info FLW 941 "Late change leaf clkbuf_late_change: [llength $moved] sinks from [$leaf_net getName]."
 
 # ----------------------------------------------------------------------------
+# Clock pin slew
+# ----------------------------------------------------------------------------
+
+# The tree builder hangs a few sinks on branch nets a millimetre long, whose
+# wire gave them up to 0.35 ns of clock slew (run 15). Each clock pin over
+# 0.12 ns at the slow corner gets a buffer of its own beside it, so that the
+# typical corner stays under the specification's 0.15 ns after extraction.
+# The timer does not follow database edits to pins inside a module until
+# told that the netlist changed, and the SDC is read again below.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set slew_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set slow_pins {}
+foreach pin [get_pins [all_registers -clock_pins]] {
+  if {[get_property $pin slew_max] > 0.12} {
+    lappend slow_pins [sta::sta_to_db_pin $pin]
+  }
+}
+
+set index 0
+foreach iterm $slow_pins {
+  set parent_net [$iterm getNet]
+  set net [odb::dbNet_create $block clknet_slew_$index]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $slew_buffer clkbuf_slew_$index]
+  set pin_box [$iterm getBBox]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $parent_net
+  [$buffer findITerm X] connect $net
+  $iterm disconnect
+  $iterm connect $net
+  incr index
+}
+global_connect
+sta::network_changed
+utl::info FLW 942 "Clock pins over 0.12 ns slew: $index, each now on a buffer of its own."
+
+# ----------------------------------------------------------------------------
 # Fanout limit
 # ----------------------------------------------------------------------------
 
 # The library's fanout limit of 8 binds every clock net, the trunk, the taps
 # and the leaves included
-set fanout_limit 8
 set over {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && [sink_count $net] > $fanout_limit} {
@@ -426,6 +494,7 @@ if {[llength $over] > 0} {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 
+set_tree_wire_rc
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

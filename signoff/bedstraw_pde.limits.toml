@@ -64,14 +64,14 @@ load_ff = 20
 figure = "bench_cycles_per_kpixel"
 max = 4000
 
-# Outline at RTL freeze: 52% utilization (standard cells and macros over
-# the core) of the placed area at freeze, 1.07 to 1.08 mm2 of cells and
-# 0.84 mm2 of macros, gives a core of 3.67 to 3.70 mm2 and a die of about
-# 3.72 to 3.75 mm2. The band holds utilization near 51 to 53%.
+# Outline at 52% utilization (standard cells and macros over the core) of
+# the clock-gated design: 1.03 mm2 of placed cells and 0.84 mm2 of macros
+# give a core of about 3.60 mm2 and a die of about 3.65 mm2. The band holds
+# utilization near 51.3 to 52.7% at that cell area.
 [[goal]]
 figure = "die_area_um2"
-min = 3680000
-max = 3790000
+min = 3600000
+max = 3700000
 
 # Workload power at 142 MHz and the typical corner, with the workload of the
 # locked testbench: at most 85 mW, for both revisions.

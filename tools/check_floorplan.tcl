@@ -18,8 +18,8 @@ set judge_utilization [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHE
 
 set utilization_target  52.0
 set utilization_margin  1.0
-set die_area_low        3680000
-set die_area_high       3790000
+set die_area_low        3600000
+set die_area_high       3700000
 set aspect_low          4.5
 set aspect_high         5.5
 set sram_master         RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -245,8 +245,8 @@ check outline {
     [format "die %.2f x %.2f um, aspect %.2f:1 (%.1f to %.1f)" $width $height $aspect $aspect_low $aspect_high]
 }
 
-# The die area that 52 % utilization gives with the placed area at RTL
-# freeze, judged on every database, the global placement's included
+# The die area that 52 % utilization gives with the clock-gated design's
+# placed area, judged on every database, the global placement's included
 check die-area {
   set area [expr {[microns [$die dx]] * [microns [$die dy]]}]
   list [expr {$area >= $die_area_low && $area <= $die_area_high}] \
