@@ -371,7 +371,7 @@ signoff-own:
 	LOG_DIR=build/signoff/own tools/run_ci.sh $(SIGNOFF_OWN)
 
 # Changed revision, laid out on the base's final database
-SIGNOFF_ECO_OWN = check-frozen eco-scan-shift eco-scan-enable eco-reset4 eco-latency
+SIGNOFF_ECO_OWN = check-frozen eco-clock-network eco-scan-shift eco-scan-enable eco-reset4 eco-latency
 
 .PHONY: eco-signoff eco-signoff-run eco-signoff-own eco-scan-shift eco-scan-enable eco-reset4 eco-latency
 
@@ -527,6 +527,46 @@ eco: eco-cone
 check-frozen:
 	FROZEN_BASE=$(ECO_BASE_RESULTS)/6_final.odb FROZEN_CHANGED=$(ECO_LAYOUT)/6_final.odb \
 	$(OPENROAD) -exit -no_init -no_splash tools/check_frozen.tcl
+
+# Clock network, base against eco: the wiring of every clock net in the two
+# DEFs, then the clock arrival at every shared register and SRAM at the slow
+# corner, one revision a session
+CLOCK_NETWORK_BASE            ?= $(ECO_BASE_RESULTS)/6_final.def
+CLOCK_NETWORK_CHANGED         ?= $(ECO_LAYOUT)/6_final.def
+CLOCK_NETWORK_BASE_NETLIST    ?= $(CURDIR)/build/views/base/$(DESIGN).v
+CLOCK_NETWORK_BASE_SPEF       ?= $(CURDIR)/build/views/base/$(DESIGN)_slow.spef
+CLOCK_NETWORK_CHANGED_NETLIST ?= $(CURDIR)/build/views/eco/$(DESIGN).v
+CLOCK_NETWORK_CHANGED_SPEF    ?= $(CURDIR)/build/views/eco/$(DESIGN)_slow.spef
+CLOCK_NETWORK_WORK             = $(CURDIR)/build/clock_network
+CLOCK_NETWORK_THREADS         ?= 2
+CLOCK_ARRIVAL_BOUND           ?= 5
+CLOCK_LATE_LEAF_BOUND         ?= 35
+
+CLOCK_NETWORK_SESSION = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 \
+                        $(OPENROAD) -exit -no_init -no_splash -threads $(CLOCK_NETWORK_THREADS) \
+                        tools/check_clock_network.tcl
+
+.PHONY: eco-clock-network
+
+eco-clock-network:
+	rm -rf $(CLOCK_NETWORK_WORK)
+	mkdir -p $(CLOCK_NETWORK_WORK)
+	CLOCK_NETWORK_STEP=wires CLOCK_NETWORK_BASE=$(CLOCK_NETWORK_BASE) CLOCK_NETWORK_CHANGED=$(CLOCK_NETWORK_CHANGED) \
+	  $(CLOCK_NETWORK_SESSION); wires=$$?; \
+	CLOCK_NETWORK_STEP=arrivals CLOCK_NETWORK_NETLIST=$(CLOCK_NETWORK_BASE_NETLIST) \
+	  CLOCK_NETWORK_SPEF=$(CLOCK_NETWORK_BASE_SPEF) CLOCK_NETWORK_ARRIVALS=$(CLOCK_NETWORK_WORK)/base.txt \
+	  $(CLOCK_NETWORK_SESSION) > $(CLOCK_NETWORK_WORK)/base.log 2>&1; base=$$?; \
+	test $$base -eq 0 || tail -5 $(CLOCK_NETWORK_WORK)/base.log; \
+	CLOCK_NETWORK_STEP=arrivals CLOCK_NETWORK_NETLIST=$(CLOCK_NETWORK_CHANGED_NETLIST) \
+	  CLOCK_NETWORK_SPEF=$(CLOCK_NETWORK_CHANGED_SPEF) CLOCK_NETWORK_ARRIVALS=$(CLOCK_NETWORK_WORK)/changed.txt \
+	  $(CLOCK_NETWORK_SESSION) > $(CLOCK_NETWORK_WORK)/changed.log 2>&1; changed=$$?; \
+	test $$changed -eq 0 || tail -5 $(CLOCK_NETWORK_WORK)/changed.log; \
+	grep -h -E '^(PASS|FAIL) ' $(CLOCK_NETWORK_WORK)/base.log $(CLOCK_NETWORK_WORK)/changed.log; \
+	CLOCK_NETWORK_STEP=compare CLOCK_ARRIVAL_BOUND=$(CLOCK_ARRIVAL_BOUND) CLOCK_LATE_LEAF_BOUND=$(CLOCK_LATE_LEAF_BOUND) \
+	  CLOCK_NETWORK_BASE_ARRIVALS=$(CLOCK_NETWORK_WORK)/base.txt \
+	  CLOCK_NETWORK_CHANGED_ARRIVALS=$(CLOCK_NETWORK_WORK)/changed.txt \
+	  $(CLOCK_NETWORK_SESSION); arrivals=$$?; \
+	test $$wires -eq 0 -a $$base -eq 0 -a $$changed -eq 0 -a $$arrivals -eq 0
 
 # ============================================================================
 # Vectors of the changed revision

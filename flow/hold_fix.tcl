@@ -1,5 +1,5 @@
 # ============================================================================
-# hold_fix.tcl: last hold repair on the routed database
+# hold_fix.tcl: last setup and hold repair on the routed database
 # ============================================================================
 
 # The route repair's second pass repairs setup alone, on the global-route
@@ -7,6 +7,12 @@
 # input 0.038 ns short of hold at sign-off's fast corner after the reroute.
 # This stage repairs hold once more on the extracted final design, moves
 # only the new and resized cells, and routes the design again.
+#
+# Run 29 left the configuration unit's load enable of out_scale, a chain of
+# 16 sg13g2_buf_2 across 2.8 mm, 0.129 ns short of setup at sign-off's slow
+# corner, where the route repair's rebuffering had failed (RSZ-0075). The
+# stage sizes cells for setup first, without new buffers, since rebuffering
+# on the extracted design crashed (signal 11 in makeBufferedNetGroute).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -14,6 +20,7 @@ set_propagated_clock [all_clocks]
 
 set block  [ord::get_db_block]
 set margin 0.05
+set setup_margin 0.05
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics at sign-off's scale
@@ -42,6 +49,7 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
 
 set before [sta::worst_slack -min]
 utl::info FLW 997 "Hold fix: worst hold slack [format %.3f $before] ns on the extracted design, margin $margin ns."
+utl::info FLW 993 "Hold fix: worst setup slack [format %.3f [sta::worst_slack -max]] ns on the extracted design, margin $setup_margin ns."
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -54,7 +62,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $margin -setup_margin 0
+utl::info FLW 992 "Hold fix: worst setup slack [format %.3f [sta::worst_slack -max]] ns and hold slack [format %.3f [sta::worst_slack -min]] ns after repair."
 
 # Only new and resized cells move
 set locked {}
