@@ -9,7 +9,7 @@ Bedstraw-PDE Integration Notes
 1. Block
 ========
 
-Bedstraw-PDE is a hardened block of 4,173.60 x 892.08 um with its origin at
+Bedstraw-PDE is a hardened block of 4,173.60 x 876.96 um with its origin at
 the south-west corner. Its long north and south edges abut the neighbouring
 blocks and carry no pins. The outline, the macro rows and the pin orders are
 given in the specification, section 12. Two revisions are delivered with the
@@ -38,7 +38,7 @@ clkbuf_late_change. The README gives the verdict lines of release 1.2.
 
 Signal pins are on Metal3 and Metal5, alternating, at a pitch of 4.20 um
 along the west and east edges, centred on the channel between the macro rows
-(y = 446.04 um). The table lists the sides. The order of each edge, with each
+(y = 438.48 um). The table lists the sides. The order of each edge, with each
 pin's layer and position, is the pin order file of the views (section 7).
 
 =======  ==============================================================
@@ -93,37 +93,30 @@ the workload figure.
 ``clk_core`` runs at 142 MHz and ``clk_fmt`` at 100 MHz, asynchronous to each
 other. In scan shift both run at 25 MHz. Each clock has its own tree from its
 pin, a trunk along the channel's centre line (specification, section 12.5).
-Release 1.2 clocks 7,168 of the 7,463 flops through 111 clock gates, whose
+Release 1.3 clocks 7,168 of the 7,463 flops through 111 clock gates, whose
 test enable is ``scan_en``, and builds the leaves and branches of sg13g2_buf_8.
 The chip balances its own registers against the insertion delays in the
 following table, the earliest and latest rising arrival at the block's
 registers from the clock pin. They are the ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs of the base revision's timing models, written
-by ``make views`` from run 24's final database (section 7), one corner a
-session. The latest arrival at the slow corner is 0.16 ns later than in
-release 1.1 (2.897 ns), because the smaller tree buffers are slower.
+by ``make views`` from run 29's final database (section 7), one corner a
+session. The tree is balanced at the trunk's extracted wire resistance since
+release 1.3, so clk_core's spread at the slow corner fell from 0.864 ns
+(release 1.2: 2.193 to 3.057 ns) to 0.641 ns.
 
 ========  ======================  ======================
 Corner    clk_core, min / max     clk_fmt, min / max
 ========  ======================  ======================
-slow      2.193 / 3.057 ns        0.899 / 0.981 ns
-typ       1.427 / 1.933 ns        0.573 / 0.623 ns
-fast      1.000 / 1.306 ns        0.399 / 0.430 ns
+slow      2.256 / 2.897 ns        0.919 / 0.969 ns
+typ       1.459 / 1.849 ns        0.589 / 0.623 ns
+fast      1.019 / 1.269 ns        0.412 / 0.436 ns
 ========  ======================  ======================
 
-Run 24's sign-off run gave mean arrivals of 2.691, 1.727 and 1.185 ns for
-clk_core and 0.979, 0.621 and 0.428 ns for clk_fmt at the slow, typical and
-fast corners (run 20: 2.669, 1.733 and 1.208 ns for clk_core).
-
-The changed revision keeps the base's clock tree. Its own timing models
-(run 24) give clk_core at the slow corner as 2.209 / 3.076 ns. Its clk_core
-insertion, the models' earliest and latest arrival, is 6 to 19 ps later than
-the base's at every corner. The late
-change rerouted five nets of the tree's trunk and gated spines, whose new
-routes carry 41 to 121 fF more, so that each register's clock arrives 12 to
-125 ps later at the slow corner than in the base (a probe on run 24's
-databases, clock-gating run record, section 6). The changed revision's models and
-sign-off include it.
+The changed revision keeps the base's clock tree and its cells. Its late
+change adds three flops to the leaf clkbuf_late_change, and its new wires
+couple to some of the tree's nets, so that its registers are clocked later
+than the base's. Its own timing models and sign-off include this. The
+figures of the changed revision are given in section 9.
 
 5. Resets
 =========

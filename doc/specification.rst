@@ -814,6 +814,28 @@ that register and its two nearest neighbours on its leaf move to a leaf of
 their own (clkbuf_late_change), driven from the same parent, so the leaf has
 at least five spare sinks under the fanout limit.
 
+The late change keeps the base's clock network. Every net from the clock
+ports through the trunk, spines, taps, clock gates, delay buffers and leaves
+to the register and SRAM clock pins keeps its pins and wires, and every cell
+on those nets keeps its master and place. While the change script legalizes
+cells and places antenna diodes, each Metal1 and Metal2 shape of the clock
+nets, widened by 0.48 um on every side, is a placement blockage, so no new
+cell, repeater, repair buffer or diode lands on a clock wire. After each
+route round the script compares every clock net with the base and stops if a
+wire, pin or cell differs. The leaf clkbuf_late_change should gain only the
+branches to the three new flops, but it is routed again whole. The
+incremental global route deletes the wires of a net whose pins change, and
+branches routed as a net of their own left markers at the junction pin that
+the router could not clear.
+
+The late change may move the latest rising clock arrival at the slow corner
+by at most 5 ps at any register or SRAM clock pin that both revisions share,
+and by at most 35 ps at the leaf's own sinks. The three new clock pins and
+their branches add about 40 fF to the leaf and delay its stage by about
+25 ps. The 5 ps allows for the coupling of new wires beside the leaves,
+which must not run beside the trunk or a spine. ``make eco-clock-network``
+holds the changed revision to both bounds and to the clock wiring above.
+
 12.6 Scan chains
 ----------------
 

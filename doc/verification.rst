@@ -239,6 +239,38 @@ changed   fast    clk_core  20.401         0.234
 The tightest setup is at the result FIFO's row gates and the tightest hold at
 the transport's broadcast registers, on a late gated spine.
 
+3.4 Clock network of the changed revision
+-----------------------------------------
+
+``make eco-clock-network`` holds the changed revision to the clock rules of
+the specification, section 12.5. It reads both revisions' final DEF files,
+traces each clock from its port through buffers, inverters, delay cells and
+clock gates to the register and SRAM clock pins, and compares every clock
+net's pins, non-default rule and each segment, via and patch. Any change
+fails, except that the leaf clknet_late_change may gain pins and wire while
+it keeps every base segment. It then reads each revision's netlist and slow
+parasitics from ``make views`` with the functional constraints, one revision
+a session, and compares the latest rising clock arrival at every register
+and SRAM clock pin that both revisions share. It fails above 5 ps at any such
+pin (``CLOCK_ARRIVAL_BOUND``) or 35 ps at the late leaf's sinks
+(``CLOCK_LATE_LEAF_BOUND``), and on a missing file, an unparsed line, a
+stray pin in the trace or a loaded driver without parasitics. It lists the
+clock nets whose load changed by more than 1 fF, for information.
+
+On run 24's revisions it fails, as it must. No clock net of the trunk or
+spines changed a wire there. The late change had routed again 26 leaf and
+branch nets and the late leaf, which lost 21 of its 26 base segments, and
+the trunk and gated spines gained 41 to 121 fF of coupling to the change's
+new repeater nets that run beside them::
+
+    FAIL  clock-wires   26 of 3232 clock nets changed wires
+    FAIL  late-leaf     clknet_late_change lost 21 of 26 base segments and vias; gained 3 pins (u_solver/branch_shift[0..2]) and 64 segments and vias
+    FAIL  clock-arrival 7374 of 7469 other shared clock pins moved by more than 5.0 ps
+
+The base revision against itself passes with every difference 0.0 ps. A copy
+of the base DEF with one trunk segment moved by 480 database units, or with
+one non-default rule removed, fails and names the net.
+
 4. Mutants
 ==========
 

@@ -256,7 +256,7 @@ foreach net $wide_nets {
     incr split_count
   }
 }
-utl::info FLW 943 "Clock nets over the fanout limit after the tree builder: [llength $wide_nets], split by $split_count buffers."
+utl::info FLW 957 "Clock nets over the fanout limit after the tree builder: [llength $wide_nets], split by $split_count buffers."
 
 # ----------------------------------------------------------------------------
 # Clock wire estimate

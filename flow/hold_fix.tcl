@@ -12,7 +12,9 @@
 # 16 sg13g2_buf_2 across 2.8 mm, 0.129 ns short of setup at sign-off's slow
 # corner, where the route repair's rebuffering had failed (RSZ-0075). The
 # stage sizes cells for setup first, without new buffers, since rebuffering
-# on the extracted design crashed (signal 11 in makeBufferedNetGroute).
+# on the extracted design crashed (signal 11 in makeBufferedNetGroute). Its
+# margin of 0.15 ns stands for the full reroute below, which cost that path
+# 0.076 ns after a repair to +0.046 ns.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -20,7 +22,7 @@ set_propagated_clock [all_clocks]
 
 set block  [ord::get_db_block]
 set margin 0.05
-set setup_margin 0.05
+set setup_margin 0.15
 
 # ----------------------------------------------------------------------------
 # Extracted parasitics at sign-off's scale
@@ -64,7 +66,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $margin -setup_margin 0
-utl::info FLW 992 "Hold fix: worst setup slack [format %.3f [sta::worst_slack -max]] ns and hold slack [format %.3f [sta::worst_slack -min]] ns after repair."
+utl::info FLW 995 "Hold fix: worst setup slack [format %.3f [sta::worst_slack -max]] ns and hold slack [format %.3f [sta::worst_slack -min]] ns after repair."
 
 # Only new and resized cells move
 set locked {}

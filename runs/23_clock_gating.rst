@@ -215,6 +215,16 @@ registers 0.122 ns from the mean). The late-change script keeps no clock
 net out of that rule; a later revision of it should place new cells off
 the tree's upper-level wires or keep those nets' routes.
 
+Correction (run 29's checks). The explanation above is wrong. The own clock
+network check of run 29 (``make eco-clock-network``) and an op-for-op
+comparison of the two databases found every segment of these five nets
+unchanged. Their added capacitance is coupling to the change's new nets,
+mostly repeater chains of the configuration bus routed beside them (55 fF
+of the trunk net's rise, 42 fF of it to u_solver/eco_repeater_net_57). The
+nets that the late change did route again were 26 leaf and branch nets
+beside the change and the late leaf itself (Bedstraw-PDE Verification,
+section 3.4).
+
 scan_en at the change from shift to capture. With the case analysis on
 scan_en lifted and an input delay of 0 against clk_core at its port (the
 functional SDC's driving cell kept), scan_en's latest arrival at a scan or
