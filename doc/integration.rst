@@ -345,3 +345,29 @@ such a run (run 22). No view has
 been used at chip level: the abstract has not been placed, gridded or
 routed in a chip floorplan, and no chip netlist has been timed with the
 models.
+
+9. Changes from Release 1.2
+===========================
+
+Release 1.3 is in progress, and the following changes are in the base
+revision of run 29. Its changed revision has no layout on the new outline
+yet, and ``views/eco`` still holds release 1.2's changed revision.
+
+=============================  ==========================  ==========================
+Item                           Release 1.2                 Release 1.3 (run 29)
+=============================  ==========================  ==========================
+Block (LEF SIZE)               4,173.60 x 892.08 um        4,173.60 x 876.96 um
+Core                           4,153.44 x 884.52 um        4,153.44 x 869.40 um
+Pin centre line (y)            446.04 um                   438.48 um
+TopMetal1 straps               55 per net, 884.52 um       55 per net, 869.40 um
+clk_core insertion, slow       2.193 / 3.057 ns            2.256 / 2.897 ns
+clk_fmt insertion, slow        0.899 / 0.981 ns            0.919 / 0.969 ns
+=============================  ==========================  ==========================
+
+Every west and east pin keeps its order, layer and pitch and moves 7.56 um
+south with the channel's centre line. The straps keep their x positions, and
+the chip's feed points of section 3 still fall on every strap, five per
+strap. The north macro row moves south with the north core edge. The timing
+models of ``views/base`` are those of run 29, and they agree with the flat
+block within the tolerance of section 7.6 (largest difference -23.08 ps on
+scan_out[7] at the slow corner, next -3.23 ps on in_ready).

@@ -733,9 +733,10 @@ limit. The height of the core is set from the placed cell area, so it is
 derived again when the RTL changes the area. After detailed routing the
 design is extracted and repaired once more for capacitance, setup and hold,
 and then routed again, because the estimates before routing miss part of the
-clock skew between register groups (section 12.5). The final database is then extracted
-again and repaired for hold alone with a margin of 0.05 ns at the sign-off's
-capacitance scale, and routed once more (``make hold-fix``).
+clock skew between register groups (section 12.5). The final database is
+then extracted again at the sign-off's capacitance scale, sized for setup
+with a margin of 0.15 ns without new buffers, repaired for hold with a margin
+of 0.05 ns, and routed once more (``make hold-fix``).
 
 Each SRAM draws its n-well up to its outline on every side and 0.225 um past
 its pin edge, and a standard cell's n-well reaches 0.24 um past the cell's

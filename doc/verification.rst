@@ -221,23 +221,31 @@ and it does (slack -3.524 ns at the slow corner on run 24's base). A copy of
 run 24's netlist with one flop's scan enable tied high failed as having an
 endpoint without a timed path.
 
-The results on run 24's views are given in the following table, in ns.
-Endpoints are the 7,368 clk_core flops (7,371 in the changed revision) and
-111 clock gates, and the 95 clk_fmt flops.
+The results on the views of run 29's base (the release 1.3 outline) and of
+run 24's two revisions are given in the following table, in ns. Endpoints
+are the 7,368 clk_core flops (7,371 in the changed revision) and 111 clock
+gates, and the 95 clk_fmt flops.
 
 ========  ======  ========  =============  ============
 Layout    Corner  Clock     Setup slack    Hold slack
 ========  ======  ========  =============  ============
-base      slow    clk_core  16.476         0.688
-base      slow    clk_fmt   17.946         2.443
-base      fast    clk_core  20.406         0.256
-base      fast    clk_fmt   20.926         0.932
+run 29    slow    clk_core  16.784         1.127
+run 29    slow    clk_fmt   17.830         2.567
+run 29    fast    clk_core  20.468         0.311
+run 29    fast    clk_fmt   20.917         0.929
+run 24    slow    clk_core  16.476         0.688
+run 24    slow    clk_fmt   17.946         2.443
+run 24    fast    clk_core  20.406         0.256
+run 24    fast    clk_fmt   20.926         0.932
 changed   slow    clk_core  16.465         0.656
 changed   fast    clk_core  20.401         0.234
 ========  ======  ========  =============  ============
 
-The tightest setup is at the result FIFO's row gates and the tightest hold at
-the transport's broadcast registers, on a late gated spine.
+On run 29 the tightest setup is at the clock gate of the deorientation
+unit's stage 7 and the tightest hold at the transport's gather registers.
+On run 24 they were at the result FIFO's row gates and the broadcast
+registers, on a late gated spine. The changed revision's rows are run 24's,
+since the changed revision has no layout on the new outline yet.
 
 3.4 Clock network of the changed revision
 -----------------------------------------

@@ -26,7 +26,7 @@ the last repair stage that the stages below called for.
 2. Placement
 ============
 
-Synthesis gave the same netlist as run 24. Placement ended with setup met at
+Synthesis wrote run 24's netlist byte for byte. Placement ended with setup met at
 the slow corner on the placement estimate, and the floorplan check passed
 20 of 20 (``make check-floorplan``)::
 
@@ -103,9 +103,8 @@ In run 29 the balance target fell from 3.311 to 2.811 ns::
     [INFO FLW-0953] Balance clk_core round 0: 125 roots, target 2.811 ns, earliest 1.146 ns before it, stage 0.200 ns, 220 delay buffers.
     [INFO FLW-0941] Late change leaf clkbuf_late_change: 3 sinks from clknet_3_4_0_clknet_tap_clk_core_3_free_regs.
 
-The split's message was renumbered FLW-0957 after the run, and the last
-repair's FLW-0992 below became FLW-0995, because the late-change script
-uses those numbers.
+The split's message was renumbered FLW-0957 after the run, because the
+late-change script uses FLW-0943.
 
 The SRAM inputs keep most of their hold buffers. The SRAM's hold time is
 0.96 ns at the slow corner, and the 0.25 ns lead of its clock leaves about
@@ -128,17 +127,145 @@ route repair's rebuffering had failed::
     [WARNING RSZ-0075] makeBufferedNet failed for driver u_cfg/_237_/Y
 
 The last repair stage (``make hold-fix``, ``flow/hold_fix.tcl``) now sizes
-cells for setup with a margin of 0.05 ns before it repairs hold, without new
-buffers, because rebuffering on the extracted design crashed in a trial
-(signal 11 in makeBufferedNetGroute). The flow's final stages ran again from
-the routed database::
+cells for setup before it repairs hold, without new buffers, because
+rebuffering on the extracted design crashed in a trial (signal 11 in
+makeBufferedNetGroute, with no global route started). The flow's final
+stages ran twice more from the routed database. With a margin of 0.05 ns the
+stage sized 6 cells and reached +0.046 ns, and the full reroute after it
+left -0.030 ns at sign-off. With 0.15 ns it sized 19 cells and reached
++0.099 ns, the most that sizing gave, and the reroute left -0.004 ns on a
+neighbouring endpoint::
 
-    [INFO FLW-0993] Hold fix: worst setup slack -0.148 ns on the extracted design, margin 0.05 ns.
-    [INFO FLW-0992] Hold fix: worst setup slack 0.046 ns and hold slack 0.053 ns after repair.
-    [INFO FLW-0998] Hold fix: 0 cells added, 6 resized.
+    [INFO FLW-0993] Hold fix: worst setup slack -0.148 ns on the extracted design, margin 0.15 ns.
+    [INFO FLW-0995] Hold fix: worst setup slack 0.099 ns and hold slack 0.053 ns after repair.
+    [INFO FLW-0998] Hold fix: 0 cells added, 19 resized.
+    fail setup/func/slow_1p08V_125C: -0.00449 ns (at least 0), u_in_port/cfg_addr[6]$_DFF_P_/Q to u_cfg/thr_low[1]$_DFFE_PN0P_/D; 1 of 15715 endpoints miss, by 0.00449 ns in all
+
+Each full reroute moves this path by about 0.1 ns, and sizing alone cannot
+buy more. The path's load enable is decoded at the west end beside the input
+port and crosses the channel to the solver's region through 16 sg13g2_buf_2.
+The fix is still open: stronger repeaters on that chain, decoding beside the
+registers, or a last reroute of the touched nets alone.
 
 .. image:: img/run29_final.png
    :width: 100%
 
 Run 29's base revision after the last repair, drawn by ``make layout-image``
 from its final database.
+5. Late Change
+==============
+
+The late-change script was changed so that the clock network keeps its
+wires (specification, section 12.5). It takes every clock net out of the
+rule that routes again each net with Metal1 or Metal2 wire within 0.48 um of
+a new cell, turns each Metal1 and Metal2 shape of the clock nets, widened by
+0.48 um, into a placement blockage while it legalizes and places diodes,
+and after each route round compares every clock net with the base and stops
+on a difference (FLW-0947). On run 24's base, at four threads, it kept 3,232
+of 3,233 clock nets op for op, routed the late leaf again whole, and passed
+the frozen, routing, antenna and equivalence groups of the changed
+revision's sign-off (``--only``)::
+
+    [INFO FLW-0972] ECO: cells added 307, resized 0, moved 0, removed 10, antenna diodes added 2, nets rerouted 665.
+
+Routing only the late leaf's three new branches failed in four trials. The
+incremental global route deletes the wires of a net whose pins changed, a
+branch routed as a net of its own left markers at the junction pin that the
+router could not clear, and a second route pass crashed (signal 11 in
+guideTilesFlow).
+
+The clock arrivals still moved. On run 24's base every clk_core register of
+the trial was clocked 16.8 to 105.4 ps later than in the base, as in run 24
+itself, because the trunk and gated spines couple to the change's new
+repeater nets routed on the next Metal3 and Metal5 tracks beside them for
+450 to 510 um. Four trials placed routing obstructions on the two tracks
+either side of every long clock segment on Metal3 to Metal5 of run 29's
+base. They left 786 to 822 router markers that did not clear, and were
+stopped. Keeping the repeaters 20 um off the bundle moved only 2 of them
+and then failed legalization.
+
+On run 29's first two final databases the script stopped in antenna
+repair, where a diode found no site (DPL-0036), and release 1.2's script
+stopped there too, with 9 diodes. The rows are
+full of filler cells and every cell is locked while the diodes go in, so the
+script now clears the room of two diodes beside each input of a net that
+breaks the antenna rules. With that, antenna repair removed the wires of a
+clock net, which was then routed again, and the clock check stopped the
+stage::
+
+    [INFO FLW-0949] ECO: 3 filler cells removed beside the inputs of 3 nets that break the antenna rules.
+    [WARNING FLW-0987] ECO: 2 nets lost their wires and are routed on their saved guides: {u_deorient/base_q\[4\]} clknet_5_13_0_clknet_split_2_2
+    [ERROR FLW-0947] ECO: route round 1, 1 changes to the clock network: {clknet_5_13_0_clknet_split_2_2 wires}
+
+Release 1.2's script with the same room for diodes completed on run 29's
+final base (a trial, in a clone, at eight threads, 14 minutes). It routes
+again the clock nets near new cells, which the committed script no longer
+does::
+
+    [INFO FLW-0949] ECO: 13 filler cells removed beside the inputs of 4 nets that break the antenna rules.
+    [INFO FLW-0970] ECO: route round 1, extracted, change's worst setup slack 1.549 ns, hold 0.142 ns; design's setup 0.068 ns, hold 0.057 ns.
+    [INFO FLW-0972] ECO: cells added 303, resized 0, moved 0, removed 10, antenna diodes added 8, nets rerouted 676.
+
+``make check-frozen`` passed (9 macros, 71,807 supply shapes), and ``make
+eco-clock-network`` on the trial's views failed, as expected of that
+script. 28 of 3,184 clock nets changed wires and the late leaf lost 17 of
+its 23 base segments. The arrivals moved far less than in run 24, though,
+because on this outline the change's long boundary nets run about 10 um
+north of the trunk's bundle::
+
+    late leaf       3 pins, from   +12.6 to   +15.8 ps
+    other pins   7469 pins, from    -3.1 to   +17.7 ps, largest   +17.7 ps at u_solver/tp_1[19]$_DFF_P_/CLK
+    FAIL  clock-arrival 447 of 7469 other shared clock pins moved by more than 5.0 ps
+
+The changed revision's sign-off was not run, and its views in ``views/eco``
+are still release 1.2's.
+
+6. Sign-off of the Base
+=======================
+
+``signoff run --record`` on run 29's base revision (after the last repair
+with the 0.15 ns margin, ``make views`` rebuilt first) took 59 minutes with
+the kit's extra DRC rules and ended::
+
+    SIGNOFF FAIL bedstraw_pde (not signed off): 29 passed; failed: slack; not applicable: frozen, levels, faults, record
+
+The base's own scripts passed 6 of 6 (floorplan check, clock leaf, scan
+shift, scan enable, four-state reset and latency). The views of the base
+were rebuilt and committed, and their models matched the flat block (largest
+difference -23.08 ps on scan_out[7] at the slow corner, next -3.23 ps on
+in_ready). The record figures that the run wrote to ``runs/signoff.csv`` were
+not committed, since the base misses setup and the changed revision has no
+layout.
+
+The following table compares run 29's base with run 24's, from the
+sign-off's power and layout figures.
+
+=============================  ============  ============
+Figure                         Run 24        Run 29
+=============================  ============  ============
+Workload power                 69.14 mW      69.30 mW
+Clock network                  19.86 mW      19.62 mW
+Registers                      17.72 mW      17.75 mW
+Combinational logic            14.44 mW      14.81 mW
+SRAMs                          17.13 mW      17.13 mW
+Setup slack                    +0.249 ns     -0.004 ns
+Hold slack                     +0.061 ns     +0.057 ns
+Hold buffers                   1,241         1,058
+Cell area                      1.154 mm2     1.161 mm2
+Routed wire                    3.40 m        3.78 m
+IR drop                        0.13 %        0.10 %
+=============================  ============  ============
+
+The longer wire of section 2 shows in the combinational power, and the
+smaller tree skew in the clock network's.
+
+7. Not Run
+==========
+
+The changed revision of release 1.3 was neither laid out by the committed
+script nor signed off. ``make signoff`` did not run from an empty build
+folder on this outline, and no ``--release`` run was made. The flow's stages
+were run one by one in the working tree (placement, clock tree four times,
+global and detailed routing, the final stages three times). Synthesis ran
+again and wrote run 24's netlist byte for byte. The
+SRAM hold class of section 3 was not changed.

@@ -88,6 +88,9 @@ Run  Record                              Stage         WNS (ns)   TNS (ns)   Hol
 27   23_clock_gating.rst (changed)       release       +0.249     0          +0.051 (worst)   0         0    1.158 mm2     55,744 logic
 28   23_clock_gating.rst (base)          sign-off      +0.249     0          +0.061 (worst)   0         0    1.154 mm2     55,581 logic
 28   23_clock_gating.rst (changed)       sign-off      +0.249     0          +0.051 (worst)   0         0    1.158 mm2     55,744 logic
+29   29_outline.rst                      placement     +0.024     0          -0.649 / -0.268  \-        \-   1,042,952     \-
+29   29_outline.rst                      global route  -0.144     -0.613     +0.120 / -0.087  0         \-   \-            \-
+29   29_outline.rst (base)               sign-off      -0.004     -0.004     +0.057 (worst)   0         0    1.161 mm2     55,581 logic
 ===  ==================================  ============  =========  =========  ===============  ========  ===  ============  ==============
 
 Cell area is the standard cells alone, with ABC's buffers at synthesis and
@@ -104,7 +107,9 @@ groups in four models. Run 27 rewrote the views with sorted groups on run
 26's build and is release 1.2 (commit db81a03). Run 28 is ``make signoff``
 from an empty build folder on db81a03: it rebuilt both layouts of run 24
 and both revisions' committed views byte for byte, and both revisions
-passed sign-off. Two records describe no layout run: ``views_model_check.rst`` holds
+passed sign-off. Run 29 is release 1.3's outline, whose base revision was
+laid out stage by stage in the working tree, and whose changed revision did
+not complete (``29_outline.rst``). Two records describe no layout run: ``views_model_check.rst`` holds
 the timing models against the flat block, and ``power_breakdown.rst`` splits
 run 20's workload power by group, unit, register and clock network level.
 
